@@ -1,0 +1,413 @@
+Wasat-VOQ interface
+===================
+
+Wasat-VOQ is one slice of the line card's packet buffer. It owns ``NUM_QUEUES`` virtual output queues (64 in
+this build), packs the packet processor's beats densely into 32-byte cells, and returns one cell for each
+request of the egress scheduler. Cells that do not fit in the on-chip caches go to HBM in 64-byte bursts and
+come back in order. This note gives what is seen at the ports and the APB registers, fully enough to verify
+the block from. The internal structure is in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Kind
+     - Description
+   * - ``clk_core``
+     - clock, 941 ps
+     - Every port except APB and scan is timed on its rising edge.
+   * - ``pclk``
+     - clock, 10 ns
+     - APB clock, asynchronous to ``clk_core``.
+   * - ``scan_clk``
+     - clock, 10 ns
+     - Scan shift clock. Replaces ``clk_core`` and ``pclk`` while ``scan_mode`` is high.
+   * - ``core_rst_n``
+     - reset, active low
+     - Core reset. Asserted asynchronously, released through a synchronizer on ``clk_core``.
+   * - ``presetn``
+     - reset, active low
+     - APB reset. Asserted asynchronously, released through a synchronizer on ``pclk``.
+   * - ``scan_mode``
+     - static
+     - Low in functional mode, high in scan shift.
+   * - ``scan_en``
+     - static
+     - Low in functional mode, high in scan shift.
+
+Cells and queues
+----------------
+
+A cell is 32 bytes, with byte 0 in bits 7:0. The bytes of one queue form a single stream with no gaps, across
+beats and across packets. A new packet starts in the cell where the previous one ended, and ``in_eop`` does not
+close a cell. A partial cell stays in the slice until later bytes of its queue fill it. To push out the tail
+of an idle queue, the packet processor sends padding bytes, and the egress side splits cells into packets by
+the lengths in its own descriptors.
+
+Cells of one queue leave in the order in which their bytes arrived. Queues are independent.
+
+Ingress port (west edge)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``in_valid``
+     - in
+     - 1
+     - Beat offered.
+   * - ``in_ready``
+     - out
+     - 1
+     - Slice takes the beat at this edge if ``in_valid`` is high.
+   * - ``in_data``
+     - in
+     - 256
+     - Beat bytes. Byte i is in bits 8i+7:8i. Only bytes 0 to ``in_bytes`` - 1 are used.
+   * - ``in_queue``
+     - in
+     - 6
+     - Queue number. Values at or above ``NUM_QUEUES`` are mapped onto queue ``in_queue`` mod ``NUM_QUEUES``
+       only in builds with fewer than 64 queues; in this build all 64 values are queues.
+   * - ``in_bytes``
+     - in
+     - 6
+     - Number of valid bytes, 1 to 32.
+   * - ``in_eop``
+     - in
+     - 1
+     - End of packet. Counted in ``EOP_COUNT``; it does not close the cell.
+
+A beat is transferred at a rising edge of ``clk_core`` where ``in_valid`` and ``in_ready`` are both high.
+``in_ready`` is a register output and does not depend on ``in_valid`` in the same cycle. The packet processor
+must hold a beat's fields stable while ``in_valid`` is high and ``in_ready`` is low.
+
+The bytes of an accepted beat are appended to its queue's stream. A beat with ``in_bytes`` of 0 or above 32 is
+accepted and discarded, and sets ``STATUS.BAD_BEAT``. It does not change the stream.
+
+``in_ready`` falls while the slice cannot take more beats: its two-entry input buffer is full because a beat
+waits for tail-cache space or for a bank. At most three full cells and one partial cell of each queue are held
+in the tail cache. A beat that would complete a fourth cell, or that needs a slot still held by a full cell
+that is not yet drained, waits at the port, and so do the beats behind it.
+
+A beat of a queue whose HBM region is full and whose tail cache holds three full cells is accepted and dropped
+instead of waiting, because a stall there could wait on egress forever. The drop is counted in
+``DROP_COUNT`` and sets ``STATUS.DROP``. The dropped beat's bytes are not added to the stream; the stream
+continues with the next stored beat. The packet processor's admission limit prevents drops in service: it must
+keep each queue's held bytes (accepted and not yet returned) below 32,768 cells (1 MiB), which is the region
+of 2^14 - 2 bursts plus the tail and head caches.
+
+Dequeue port (east edge)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``deq_req_valid``
+     - in
+     - 1
+     - Request for the next cell of a queue.
+   * - ``deq_req_ready``
+     - out
+     - 1
+     - Slice takes the request at this edge if ``deq_req_valid`` is high.
+   * - ``deq_req_queue``
+     - in
+     - 6
+     - Queue of the request.
+   * - ``deq_cell_valid``
+     - out
+     - 1
+     - A cell is returned in this cycle. There is no back-pressure.
+   * - ``deq_cell_queue``
+     - out
+     - 6
+     - Queue of the returned cell.
+   * - ``deq_cell_data``
+     - out
+     - 256
+     - The cell, byte 0 in bits 7:0.
+
+A request is transferred at a rising edge where ``deq_req_valid`` and ``deq_req_ready`` are both high.
+``deq_req_ready`` is a register output. Every request returns exactly one cell, the oldest cell of its queue
+that no earlier request has taken. The egress scheduler requests only cells that are complete (it counts the
+bytes it has been told of). A request for a cell that is not yet complete, or not yet in the slice, waits for
+it.
+
+Responses of one queue come in request order. Responses of different queues may pass each other.
+
+A hit is a request whose cell is already in the head cache when it is taken and whose queue has no earlier
+request waiting. A hit accepted at edge n is returned in the cycle after edge n + 3, so the scheduler samples
+``deq_cell_valid`` high at edge n + 4: a latency of 4 cycles, the same after an idle gap as in traffic.
+
+A miss waits for its own queue only. When its cell is in the head cache, the slice lowers ``deq_req_ready``
+for one cycle and uses that slot to return the cell, so hits keep their fixed latency. A waiting miss gives its
+queue priority in the slice's drain and refill arbiters.
+
+At most 15 requests of one queue may wait. The slice holds ``deq_req_ready`` low while the request at the
+front of its port would be the 16th.
+
+HBM write port (south edge, west half)
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``hbm_wr_valid``
+     - out
+     - 1
+     - Write beat offered.
+   * - ``hbm_wr_ready``
+     - in
+     - 1
+     - Controller takes the beat at this edge.
+   * - ``hbm_wr_addr``
+     - out
+     - 28
+     - Burst address ``{HBM_BASE[7:0], queue[5:0], burst[13:0]}``, the same on both beats.
+   * - ``hbm_wr_data``
+     - out
+     - 256
+     - One cell.
+   * - ``hbm_wr_last``
+     - out
+     - 1
+     - High on the second beat of the burst.
+
+A burst is two beats of one queue, the older cell first. Once ``hbm_wr_valid`` is high, it and the other
+fields hold until the beat is taken. The second beat may follow the first at once or later. Bursts do not
+interleave. Bursts of one queue use burst numbers 0, 1, 2 and on, modulo 2^14.
+
+HBM read port (south edge, east half)
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``hbm_rd_req_valid``
+     - out
+     - 1
+     - Read request offered.
+   * - ``hbm_rd_req_ready``
+     - in
+     - 1
+     - Controller takes the request at this edge.
+   * - ``hbm_rd_req_addr``
+     - out
+     - 28
+     - Burst address, as for writes.
+   * - ``hbm_rd_req_tag``
+     - out
+     - 8
+     - ``{queue[5:0], first head slot[1:0]}``. Returned with the data.
+   * - ``hbm_rd_valid``
+     - in
+     - 1
+     - Read beat returned.
+   * - ``hbm_rd_ready``
+     - out
+     - 1
+     - Slice takes the beat at this edge. A register output.
+   * - ``hbm_rd_data``
+     - in
+     - 256
+     - One cell.
+   * - ``hbm_rd_tag``
+     - in
+     - 8
+     - The request's tag.
+   * - ``hbm_rd_last``
+     - in
+     - 1
+     - High on the second beat of the burst.
+
+Requests hold their fields until taken. Each request returns two beats, the older cell first, with
+``hbm_rd_last`` on the second. The two beats of one burst are not interleaved with beats of another burst,
+but bursts may return in any order. A read that is issued after the last beat of a write to the same address
+was taken returns that write's data. A queue has at most two reads outstanding, so at most 128 are
+outstanding in all. The throughput figures below assume a read latency of at most 96 cycles from request to
+first beat.
+
+The slice reads a burst only after its write has completed, and writes a burst number again only after the
+read of its previous contents has been issued and its data returned. The controller may keep
+``hbm_wr_ready``, ``hbm_rd_req_ready`` and ``hbm_rd_valid`` low for any time. The slice then waits, and drops
+beats only under the rule of the ingress port.
+
+APB port (north edge)
+---------------------
+
+APB3 slave on ``pclk``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``. Every register lives on the
+core clock, so each access crosses to the core by a four-phase handshake and takes about eight ``pclk``
+cycles. ``apb_pready`` is low until the access completes. ``apb_prdata`` is zero except in the completing
+cycle of a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x564F5140
+     - Bits 31:8 read 0x564F51. Bits 7:0 give ``NUM_QUEUES``.
+   * - 0x004
+     - ``HBM_BASE``
+     - RW
+     - 0x00 at power-up
+     - Bits 7:0: this slice's HBM region, the top byte of every burst address. Write it before traffic.
+   * - 0x008
+     - ``STATUS``
+     - RW1C
+     - 0
+     - Bit 0 ``DROP``: a beat was dropped. Bit 1 ``BAD_BEAT``: a beat with 0 or over 32 bytes was discarded.
+       Writing 1 clears a bit.
+   * - 0x00C
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - Dropped beats, wrapping at 2^32.
+   * - 0x010
+     - ``EOP_COUNT``
+     - RO
+     - 0
+     - Stored beats with ``in_eop`` high.
+   * - 0x014
+     - ``BEAT_COUNT``
+     - RO
+     - 0
+     - Stored beats.
+   * - 0x018
+     - ``CELL_COUNT``
+     - RO
+     - 0
+     - Cells returned on ``deq_cell``.
+   * - 0x01C
+     - ``QUEUE_SELECT``
+     - RW
+     - 0
+     - Bits 5:0: queue shown in ``QUEUE_STATUS``.
+   * - 0x020
+     - ``QUEUE_STATUS``
+     - RO
+     - 0
+     - Selected queue. Bits 13:0: bursts held in HBM (written or allocated, not yet read). Bits 15:14:
+       full cells in the tail cache. Bits 20:16: fill offset. Bits 23:21: head-cache cells valid. Bits 27:24:
+       requests waiting.
+
+Bits not listed read 0, and writes to them are ignored. An access gets ``apb_pslverr`` high in its completing
+cycle, with no effect, when its address is not listed, when ``apb_paddr[1:0]`` is not zero, when it writes a
+read-only register, or when the core is in reset (see below). A read of a register and the event that updates
+it in the same cycle give either the old or the new value, since the order is free.
+
+Outcomes where requests meet
+----------------------------
+
+These are the cases where two requests meet on one address or resource. The outcome is given, or the order is
+stated to be free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A beat and a drain read on one tail word
+     - The drain read waits until every older beat of that word has merged and takes the merged data. A younger
+       beat's bytes are never taken by the drain read. The cell leaves with all its bytes.
+   * - Two beats of one queue back to back
+     - Both are taken in consecutive cycles. The second sees the first's fill offset and slot update.
+   * - A merge write and a drain read of one bank
+     - The drain read goes first. The write waits in its bank's write buffer, unless the buffer is full.
+       Data follows age, so the read gets the data of every older write of its word.
+   * - A move and a refill reserving one queue's head slots
+     - They cannot both reserve for one queue in one cycle, because a move needs no burst of the queue in HBM
+       and a refill needs one. Slots are reserved in cell order, so the cells leave in order.
+   * - A dequeue read and a head write on one bank
+     - The dequeue read goes first, so a hit never waits. The head write waits in its bank's write buffer.
+   * - A request that misses
+     - It waits for its own queue. Later requests of that queue wait behind it; other queues go on.
+   * - Out-of-order HBM returns
+     - Each beat is written to the head slot that its tag and position name. A slot becomes valid when written,
+       and requests take slots in order, so cells leave in order.
+   * - A full tail
+     - The beat waits at the port until the drain frees a slot, and the port waits with it.
+   * - A full HBM region
+     - Spills of that queue stop. Its beats wait while the tail has room, and are dropped once the tail holds
+       three full cells. Other queues go on.
+   * - APB writes during traffic
+     - ``HBM_BASE`` takes effect for bursts issued after the write completes. Software must not change it while
+       a queue holds bursts in HBM, because reads would then use the new base. ``QUEUE_SELECT`` takes effect at
+       once. Writes to ``STATUS`` clear only the bits written as 1; an event in the same cycle sets its bit
+       again.
+   * - Core reset in mid-traffic
+     - See below.
+   * - APB reset in mid-traffic
+     - See below.
+
+Resets
+------
+
+Each reset must be held low for at least 40 ns, with ``clk_core`` and ``pclk`` running. That covers the
+two-flop release synchronizers, the clock-gate enable registers' one-edge lag and three ``pclk`` cycles, so
+that every gate is open while the core reset is held and the APB side sees it.
+
+**Core reset alone.** Every queue becomes empty: the cells and partial cells that the slice held, and all
+pointers of the HBM regions, are lost. The HBM controller, the packet processor and the egress scheduler are
+reset with it, so nothing is carried across. ``STATUS``, the counters and ``QUEUE_SELECT`` return to zero.
+``HBM_BASE`` keeps its value, so the slice never writes another slice's region. From the first edge at
+which the reset is low until the synchronized release, ``in_ready``, ``deq_req_ready`` and ``hbm_rd_ready``
+are low, and ``hbm_wr_valid``, ``hbm_rd_req_valid`` and ``deq_cell_valid`` are low. The ready outputs rise in
+the second ``clk_core`` cycle after the synchronized release; a transfer offered in the first cycle after
+``core_rst_n`` rises is taken as soon as they do. An APB access that the APB side had already seen
+acknowledged completes normally with its held data. One that it had not completes with ``apb_pslverr``, and
+so does every access while the core is in reset.
+
+**APB reset alone.** Only the APB side of the handshake is reset. An access in progress is abandoned; a write
+that the core had already taken stays done. The core side returns to idle, and the registers, ``HBM_BASE``
+and all traffic are unaffected. ``apb_pready`` and ``apb_pslverr`` are low while ``presetn`` is low.
+
+**Both resets.** This is the power-up reset. It does all of the above and also clears ``HBM_BASE`` to zero.
+
+Rates
+-----
+
+With the HBM controller keeping its ready inputs high and returning reads within 96 cycles:
+
+- The ingress port takes at least four beats in every five cycles, sustained, for any mix of queues and beat
+  sizes: queues in turn, queues of one residue mod 4, and one queue at four beats in five cycles whose cells
+  spill to HBM.
+- The dequeue port returns one cell a cycle, sustained, when the requests are spread over at least 32 queues
+  in turn that have cells in the slice or in HBM. One queue whose cells come from HBM gets at most 4 cells
+  in each read round trip, about 36 cells per 1,000 cycles at 96 cycles of read latency, because its four
+  head slots are held from read issue until dequeue. 16 queues of one residue mod 4 then get about 580
+  cells per 1,000 cycles.
+- A head-cache hit returns in 4 cycles.
+
+Scan
+----
+
+``scan_in[23:0]`` and ``scan_out[23:0]`` are the 24 scan chains, shifted on ``scan_clk`` while ``scan_mode``
+and ``scan_en`` are high. ``scan_out`` is low whenever ``scan_mode`` is low.
