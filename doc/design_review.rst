@@ -1,0 +1,126 @@
+Wasat-VOQ design review
+=======================
+
+The plan was reviewed before design work by readers who had no part in it and had only the requirements and
+the plan. Each finding below names its failing case, its severity, the fix that the plan now carries, and the
+test or run that covers it. A second reading of the plan added S1 to S4. Bench runs are named as in the
+testbench note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 32-byte beats of queues 0 to 63 in turn, all at offset 16 and the same slot, put every partial cell in
+       one tail bank and hold the port to 0.33 to 0.5 beats a cycle. The head cache has the same fault.
+     - serious
+     - Slot s of queue q in bank (s + q) mod 4 in the head cache. The tail goes further, see S3.
+     - ``test=workload`` (queues in turn and of one residue mod 4)
+   * - R2
+     - One queue in spill mode gets 0.67 beats a cycle, because a slot is freed only after the drain has
+       picked, registered and read the pair.
+     - serious
+     - The drain decides from the state of the cycle before and releases the slots when its request is
+       registered. Forwarding follows age, and drain reads go first on a bank.
+     - ``test=workload`` (hot queue), scoreboard on every byte
+   * - R3
+     - Three full cells held with ``hbm_wr_ready`` low, then a beat ending exactly on a cell boundary, leaves
+       four full cells that 2-bit pointers read as empty.
+     - serious
+     - Pointers carry a wrap bit. A beat that completes a cell waits unless the next slot is free.
+     - ``test=tail`` (32 bytes at offset 0 and 1 byte at offset 31 with three full cells held)
+   * - R4
+     - With the region full, a read of burst b advances ``ext_rd`` and a spill rewrites b before the read is
+       served.
+     - serious
+     - The region counts as full at 2^14 - 2 bursts.
+     - ``test=region_full``, and the HBM model's check that no burst is rewritten while its read is out
+   * - R5
+     - A queue with region, head and tail full stalls the one ingress port, and a miss of another queue then
+       waits forever behind it.
+     - serious
+     - Such a beat is dropped, counted and flagged. A miss waits for its own queue only. The admission limit is
+       specified.
+     - ``test=region_full`` (other queues keep flowing, drops counted)
+   * - R6
+     - Four head slots cap one queue's refill rate, and an in-order miss stopped every queue for a round trip.
+     - serious
+     - Responses are in order within a queue only. The HBM latency and the least number of queues in turn are
+       specified.
+     - ``test=workload``, ``test=miss``
+   * - R7
+     - A lone request on an idle head region took 7 cycles against 5 in traffic.
+     - serious
+     - The request port register is on ``clk_free`` and the ``gclk_out`` enable is taken from its input. A hit
+       takes 4 cycles in both cases.
+     - ``test=workload`` (``hit_latency_cycles`` includes a lone request after an idle gap)
+   * - R8
+     - 16 chains of 500 cannot hold 9,000 to 10,500 flops.
+     - serious
+     - 24 chains of at most 500, balanced within 10%, crossing gated branches with hold buffers.
+     - Flop count of the first synthesis, scan-target check in CI
+   * - R9
+     - The core sized from the synthesized area lands at 58 to 63% once routed.
+     - serious
+     - Utilization is defined on the routed design and the core is sized for 54% there.
+     - Floorplan check in CI
+   * - R10
+     - A drain flop in ``gclk_mem`` driving a tail-bank pin in ``gclk_in`` sees 94 ps of skew.
+     - serious
+     - Taps matched within 5 ps, leaf trees within 30 ps, SRAM pins at most 15 ps ahead, skew measured with
+       the SRAM pins.
+     - Clock report at SS and FF (after the clock tree is built)
+   * - R11
+     - The fill-offset loop runs about 1,040 ps at SS across the strip.
+     - minor
+     - The ingress-written state and the fill-offset stage sit beside the skid, state is read a cycle early, and
+       the previous beat's update is forwarded.
+     - Placed timing at SS, back-to-back beats of one queue in ``test=tail``
+   * - R12
+     - A core reset alone can give the APB side mixed read data.
+     - minor
+     - An acknowledged access completes with its held data, which no reset clears, and an unacknowledged one
+       with PSLVERR.
+     - ``test=resets`` (core reset in each phase of an APB access)
+   * - R13
+     - A core reset shorter than the enable flops' lag releases before the gates open.
+     - minor
+     - The minimum core reset is 40 ns, which spans the lag and three ``pclk`` cycles.
+     - ``test=resets`` (minimum length)
+   * - R14
+     - One-byte beats to one queue would halve the rate if a forwarded read still used a bank cycle.
+     - minor
+     - A forwarded read uses no bank cycle.
+     - ``test=tail`` (back-to-back one-byte beats)
+   * - S1
+     - A beat that completes its cell advances ``tail_wr`` before it merges. The drain sees the full cell, and
+       its read, which goes first on the bank, overtakes the waiting merge and sends the old partial word.
+     - serious
+     - A drain read waits until every older beat of its word has merged and takes that data. The protocol
+       model holds the rule.
+     - Pipeline model, ``test=workload`` and ``test=tail``
+   * - S2
+     - After a core reset alone the core's copy of ``HBM_BASE`` returned to 0 and the slice spilled into
+       another slice's region.
+     - serious
+     - ``HBM_BASE`` lives in core flops that only the power-up reset clears, and the APB side reads that copy.
+     - ``test=resets`` (absolute HBM addresses after each reset alone)
+   * - S3
+     - Queues of one residue mod 4, all at the same slot and offset, load one tail bank with a whole round of
+       merges, and buffers of a useful size do not absorb it.
+     - serious
+     - A new tail cell takes the least-loaded free bank of its queue, recorded per slot. Write buffers are
+       sized by simulation.
+     - ``test=workload`` (residue phase at four beats in five cycles)
+   * - S4
+     - One hot queue in spill mode reached 2 beats in 3 cycles, because the space check did not see the
+       drain's release of the cycle before.
+     - serious
+     - The drain's registered release is forwarded into the space check on a queue match, outside the
+       fill-offset loop.
+     - ``test=workload`` (hot queue)

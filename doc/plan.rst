@@ -1,0 +1,283 @@
+Wasat-VOQ plan
+==============
+
+Wasat-VOQ is the virtual-output-queue tail and head cache slice of the line card's packet buffer. Sixteen
+slices share two HBM3 stacks, and each owns 64 queues. The slice packs the packet processor's 256-bit beats
+densely into 32-byte cells, keeps the newest cells of each queue in a tail cache and the oldest in a head
+cache, and moves the rest to and from HBM in 64-byte bursts. It is one flat block, ``wasat_voq``, in ASAP7 at
+941 ps (1.0625 GHz), with eight 64 x 256 single-port SRAMs.
+
+This is the specification. The ports, registers and the outcomes where requests meet are in the Wasat-VOQ
+interface note. The pipelines are described stage by stage in the Wasat-VOQ microarchitecture note, and the
+protocol models in the note of that name.
+
+Function
+--------
+
+Each queue's cells are held, oldest first, in the head cache, then HBM, then the tail cache, then the partial
+cell. Cell order within a queue never changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock region
+     - Job
+   * - ``voq_ingress``
+     - ``gclk_in``
+     - Two-entry skid at the port, fill-offset stage, byte rotator, cell completion
+   * - ``voq_tail_cache``
+     - ``gclk_in``
+     - Four tail banks, their scheduler, one merge unit and one write buffer per bank, read forwarding
+   * - ``voq_drain``
+     - ``gclk_mem``
+     - Round-robin over queues with tail work: direct move of one cell, or spill of two
+   * - ``voq_spill``
+     - ``gclk_mem``
+     - Burst buffer and HBM write port
+   * - ``voq_refill``
+     - ``gclk_mem``
+     - Round-robin over queues with bursts in HBM and head room, read requests, return buffer
+   * - ``voq_head_cache``
+     - ``gclk_out``
+     - Four head banks, writes from refill and direct move, per-slot valid bits
+   * - ``voq_dequeue``
+     - ``gclk_out``, port register on ``clk_free``
+     - Request port, waiting requests per queue, lookup, bank read, response register
+   * - ``voq_queue_state``
+     - each field in its writer's region
+     - Offsets, pointers and counts of all queues, and the summaries that wake the regions
+   * - ``voq_clock_ctrl``
+     - ``clk_free``
+     - Gate enables, clock muxes, reset synchronizers
+   * - ``voq_apb_regs``, ``voq_apb_bridge``
+     - ``clk_free``, ``pclk``
+     - APB3 registers, four-phase handshake to the core
+
+A beat of queue q with n bytes lands at the queue's fill offset f. Its bytes are rotated left by f, bytes f to
+31 of the partial cell are merged, and the f + n - 32 bytes that overflow start the next cell. Tail pointers
+carry a wrap bit, so a queue holds at most three full cells and one partial cell in the tail. A beat that
+completes a cell waits unless the next slot is free.
+
+The drain arbiter picks one queue a cycle from the state written the cycle before. With nothing of the queue
+in HBM and a free head slot, it moves one full cell straight to the head cache. Otherwise, with two full
+cells, it spills them as one burst. The tail slots are released when the drain request is registered. The
+refill arbiter reads queues that have an unread burst and two free head slots. Head slots are reserved in
+order when a move or read is issued, and each slot's valid bit is set when its data is written.
+
+HBM order is kept by three pointers per queue: ``ext_alloc`` (advanced at spill issue, used by the move rule
+and the full check), ``ext_wr`` (advanced when the burst's last beat is taken, used by refill) and ``ext_rd``
+(advanced at read issue). A region holds 2^14 bursts and counts as full at 2^14 - 2, because a queue can have
+two reads outstanding and a spill must never overwrite a burst whose read has not been served.
+
+Decisions added after the design review
+---------------------------------------
+
+The review table lists each finding. These changed the plan beyond the architecture note:
+
+- **Tail bank choice.** A new tail cell takes the least-loaded free bank of its queue, and the bank is
+  recorded per slot. With the fixed mapping, queues of one residue mod 4 in lockstep put a whole round of
+  merges into one bank. The head cache keeps the fixed mapping (slot + queue) mod 4, since its reads and
+  writes are one cell each and spread by the queue number.
+- **Drain reads wait for older merges.** A drain read of a tail word waits until every older beat of that
+  word has merged, and takes the merged data. Older merge reads of the word go ahead of it.
+- **Drain release forwarded to the space check.** The drain's registered release is compared with the queue of
+  the beat in the fill-offset stage, outside the 5-bit add loop, so one hot queue in spill mode keeps four
+  beats in five cycles.
+- **HBM base.** ``HBM_BASE`` lives in core-clock flops that a core reset alone does not clear, so a slice
+  never spills into another slice's region after a reset of one side. Only the power-up reset (both resets
+  together) clears it.
+
+Rates and sizes
+---------------
+
+Tail banks
+~~~~~~~~~~
+
+A beat costs at most three tail accesses: the merge read of the partial cell, its write, and the write of the
+overflow cell. A beat that starts at offset 0 replaces the whole word and needs no read. A read that is
+forwarded from a write buffer needs no bank cycle. Each cell is read once more by the drain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic at 0.8 beats a cycle
+     - Accesses a cycle
+     - Load on four banks
+   * - 32-byte beats at an offset other than 0, queues in turn
+     - 0.8 x 3 + 0.8 = 3.2
+     - 80%
+   * - One hot queue, merge reads forwarded
+     - 0.8 x 2 + 0.8 = 2.4
+     - 60%
+   * - One-byte beats to one queue
+     - 0.8 x 1 + 0.025
+     - 21%
+
+At 80% the load holds only as an average, so each bank has a write buffer, and the bank choice spreads the
+partial cells. The buffer depth comes from the lockstep and random-order simulations in the microarchitecture
+note.
+
+Head banks
+~~~~~~~~~~
+
+At one cell a cycle out, the head banks see one dequeue read and one head write a cycle, 50% of four banks.
+Dequeue reads go first, so writes wait in per-bank buffers.
+
+HBM round trip
+~~~~~~~~~~~~~~
+
+The figures assume an HBM read latency of L = 96 cycles from request to first beat. A head slot is held from
+read issue to dequeue, which is L plus up to 15 cycles of the slice's own pipeline. One queue whose cells come
+from HBM therefore gets at most 4 / 111 cells a cycle, about 36 per 1,000 cycles. One cell a cycle needs at
+least 28 queues in turn, and we specify 32 to leave room for the round-robin's granularity. Sixteen queues of
+one residue mod 4 get about 580 cells per 1,000 cycles.
+
+Admission limit
+~~~~~~~~~~~~~~~
+
+A queue can hold (2^14 - 2) x 2 = 32,764 cells in HBM, three full cells and a partial cell in the tail, and
+four cells in the head. The packet processor must keep each queue's held data below 32,768 cells (1 MiB).
+Beats beyond that are dropped and counted, never stalled.
+
+Flops and scan
+~~~~~~~~~~~~~~
+
+The queue state is about 75 bits a queue (fill offset, tail pointers and slot banks, three 15-bit HBM
+pointers, head pointers and valid bits, waiting requests), 4,800 flops for 64 queues. The datapath adds the
+skid, the rotator stages, the tail and head write buffers, the burst and return buffers and the response
+register, for about 9,000 to 10,500 flops in all. The microarchitecture note gives the count of the first
+synthesis.
+
+The 24 scan chains hold at most 500 flops each and are balanced within 10%. The APB flops (bridge and
+register file) have their own chain. Chains may cross between the gated branches of ``clk_core``, which share
+one trunk within 80 ps, so hold buffers serve there and no lockup latch is needed.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West, below the tail block
+     - ``in_*``
+     - 271
+   * - East, below the head block
+     - ``deq_req_*``, ``deq_cell_*``
+     - 271
+   * - South, west half
+     - ``hbm_wr_*``
+     - 287
+   * - South, east half
+     - ``hbm_rd_req_*``, ``hbm_rd_*``
+     - 305
+   * - North
+     - ``apb_*``, clocks, resets, ``scan_*``
+     - 136
+
+The west and east groups fit in the 60 um strip below the macro blocks at a pitch of about 0.22 um, and the
+south groups in their halves of the south edge at about 0.4 um.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with the long side south. Utilization is the routed design's standard cells (taps
+included, fill and decap excluded) and the eight macros over the core, sized for 54%:
+
+  core area = (macro area + 1.15 x scan-netlist cell area + tap area) / 0.54
+
+The macros are 33.25 x 46.8 um, 12,449 um2 for all eight. At the planning estimate of about 7,500 um2 of
+scan-netlist cells, that gives a core of about 39,000 um2, or 242 x 161 um. The flow's floorplan script
+computes the outline from the synthesized area at each run and prints it; the figure of the first full
+synthesis is in runs/.
+
+::
+
+              north: APB, clocks, resets, scan
+     +-------------------------------------------------------------+
+     | T0 FN | rotator, | T2 N | trunk | H0 FN | head    | H2 N |
+     |-------| merge,   |------| and   |-------| write,  |------|
+     | T1 FN | write    | T3 N | taps  | H1 FN | read    | H3 N |
+     |       | buffers  |      |       |       | muxes   |      |
+     |-------------------------------------------------------------|
+     | ingress skid | spill, burst buf | queue state | refill | dequeue |
+     +-------------------------------------------------------------+
+   west: in_*    south: hbm_wr_* (west), hbm_rd_* (east)    east: deq_*
+
+The tail banks form two columns of two at the north-west, flush with the north and west core edges, facing
+each other across a channel of about 30 um that holds the rotator, the merge units and the write buffers. The
+head banks do the same at the north-east. Each block is 2 x 33.25 + 30 = 96.5 um wide and 2 x 46.8 = 93.6 um
+tall. The trunk and the ``clk_free`` cells run down a channel of about 40 um between the two blocks, and the
+southern strip of about 60 um holds the port logic, the arbiters and the queue state.
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, straps over the macros joined
+to their M4 pins, and M7 straps that are the block's supply pins.
+
+Clocking
+--------
+
+``clk_core`` enters at the north edge. A clock mux at the pin selects ``scan_clk`` when ``scan_mode`` is high,
+and a second one does the same for ``pclk``. The trunk carries the muxed clock to four taps, each at the
+centroid of its region. Three taps hold the regional clock gates of ``gclk_in``, ``gclk_mem`` and
+``gclk_out``. The fourth feeds ``clk_free`` through a clock buffer sized to match a gate.
+
+A gate's enable is a flop output with no logic after it, placed beside its gate and clocked by ``clk_free``
+at leaf latency. The gate's clock runs ahead of that flop, so each enable is computed one cycle early from
+registered summaries. No enable path has a timing exception. Reset forces every gate open, and in shift mode
+``scan_en`` opens every gate through its test enable. At least 90% of flops sit behind a regional gate.
+
+Latency plan at SS (to be fixed at RTL freeze from the routed trunk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - SS (ps)
+   * - Pin to gate clock pin (mux and trunk)
+     - 120
+   * - Through the gate
+     - 40
+   * - Leaf tree
+     - 130
+   * - Total, against 350
+     - 290
+
+Skew split across ``clk_core``, SRAM pins included, against 80 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - Trunk taps matched
+     - 5
+   * - Gate against matched buffer
+     - 10
+   * - Leaf tree, each region
+     - 30
+   * - SRAM clock pins ahead of their region's flops, at most
+     - 15
+   * - Margin for corners and derates
+     - 20
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer on its own clock. Flops use
+synchronous resets from the synchronizer, since ASAP7 scan flops have no reset pin. Each reset must be held for
+at least 40 ns with both clocks running: the core reset must span the enable flops' one-edge lag, so that the
+gates open while it is held, and three ``pclk`` cycles, so that the APB side sees it. What each reset does
+alone and together is specified in the interface note, Resets.
+
+Power
+-----
+
+The power target is set by the drop limit. We share the 3% static drop limit between the levels: the block
+takes 1.5% (10.5 mV at 0.7 V) and leaves the rest for the chip's grid above it. We estimate about 60 mW at the
+workload, of which the eight SRAMs take 24 mW at 3 mW each, or 86 mA at 0.7 V. Fed from M7 straps across the
+whole block, the M1 and M2 rails carry about 0.6 uA per um. Over a 10.8 um span between M5 straps, the rail
+drop is well under 0.1 mV, so the drop is set by the via stacks and the M5 to M7 mesh. The power grid's pitches
+are chosen in the flow's grid script, and the sign-off drop is the figure that counts.
