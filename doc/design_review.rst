@@ -3,8 +3,10 @@ Wasat-VOQ design review
 
 The plan was reviewed before design work by readers who had no part in it and had only the requirements and
 the plan. Each finding below names its failing case, its severity, the fix that the plan now carries, and the
-test or run that covers it. A second reading of the plan added S1 to S4. Bench runs are named as in the
-testbench note.
+test or run that covers it. A second reading of the plan added S1 to S4. The plan changed after them (tail
+bank choice, drain ordering, release forwarding, the HBM base and the dequeue slot rule), and a review of
+the changed plan, by a reader who had only the requirements and the plan, added C1 to C9. Bench runs are
+named as in the testbench note.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +126,61 @@ testbench note.
      - The drain's registered release is forwarded into the space check on a queue match, outside the
        fill-offset loop.
      - ``test=workload`` (hot queue)
+   * - C1
+     - 32 queues in turn do not give one cell a cycle: a read needs two free head slots, so the read of cells
+       2j and 2j + 1 waits for cell 2j - 3 to leave, and must return within 3N = 96 cycles against 111.
+       Sixteen queues of one residue miss on every request and get at most 500, not 580.
+     - serious
+     - The plan derives 3N >= L + 15, N >= 37, and specifies 40 queues in turn. The residue figure is 500.
+     - ``test=workload`` (64 queues in turn)
+   * - C2
+     - With the bank choice, a hot queue's new cell can be forced onto a word whose drain read is still
+       pending. If the write buffer fills, the younger write reaches the bank first and the burst carries the
+       wrong cell.
+     - serious
+     - A write never goes to the bank, or is forwarded, ahead of an older drain read of its word. A full buffer
+       stalls the beats behind it. Drain reads go before every merge read.
+     - Pipeline model, ``test=workload`` (hot queue with other queues on the same bank)
+   * - C3
+     - The admission limit of 32,768 cells still allowed a drop with the head empty.
+     - serious
+     - The limit is 32,767 cells including the beat, which a drop always exceeds.
+     - ``test=region_full``
+   * - C4
+     - An APB read acknowledged just before a core reset returned cleared data with no error, if the reset
+       cleared the held read data.
+     - serious
+     - The held read data and error have no reset. An access is acknowledged once the first synchronizer stage
+       has sampled the acknowledge.
+     - ``test=resets`` (core reset in each phase of an APB access)
+   * - C5
+     - With ``gclk_in`` closed and ``in_ready`` high, a beat taken at the first edge is lost. A ``gclk_out``
+       enable from the port register's output would add a cycle to a lone hit.
+     - serious
+     - ``in_ready`` is high only when the next edge reaches the ingress region, so after idle the first beat
+       is taken a cycle later. The ``gclk_out`` enable is loaded from the request pins, inside the 420 ps
+       budget.
+     - ``test=workload`` (lone request), every run's scoreboard after idle gaps
+   * - C6
+     - A transfer can happen at the edge where the core reset falls, since the ready flops are still high.
+     - minor
+     - The specification states that such a transfer is discarded on both sides, which are reset together.
+     - ``test=resets``
+   * - C7
+     - The overlap of the two resets, the PSLVERR window after a core reset, and the time at which a new
+       ``HBM_BASE`` applies were not defined.
+     - minor
+     - Both resets count as together when low together for 40 ns. PSLVERR for up to four ``pclk`` cycles after
+       the release. Bursts during the write may carry either base.
+     - ``test=resets``, ``test=apb``
+   * - C8
+     - The APB chain holds 230 to 310 flops against about 420 in the others, and crosses from the ``pclk``
+       tree to the ``clk_core`` tree, whose skew is not bounded.
+     - minor
+     - The APB chain is filled with ``clk_free`` flops, with a lockup latch at the crossing.
+     - Scan stitching and the scan shift simulation
+   * - C9
+     - The rail drop was underestimated about five times, since one rail feeds two rows.
+     - minor
+     - The plan gives 0.43 mV a span, 1 mV in dense channels, against the 10.5 mV block budget.
+     - Static drop in the sign-off run

@@ -87,7 +87,11 @@ Ingress port (west edge)
 
 A beat is transferred at a rising edge of ``clk_core`` where ``in_valid`` and ``in_ready`` are both high.
 ``in_ready`` is a register output and does not depend on ``in_valid`` in the same cycle. The packet processor
-must hold a beat's fields stable while ``in_valid`` is high and ``in_ready`` is low.
+must hold a beat's fields stable while ``in_valid`` is high and ``in_ready`` is low, and must not wait for
+``in_ready`` before raising ``in_valid``. The ingress clock region stops when it has no work, and ``in_ready``
+is high only in cycles whose closing edge reaches that region. After an idle gap, ``in_ready`` therefore rises
+in the cycle after ``in_valid`` is first seen high, and the first beat is taken one cycle later than in
+traffic.
 
 The bytes of an accepted beat are appended to its queue's stream. A beat with ``in_bytes`` of 0 or above 32 is
 accepted and discarded, and sets ``STATUS.BAD_BEAT``. It does not change the stream.
@@ -101,8 +105,9 @@ A beat of a queue whose HBM region is full and whose tail cache holds three full
 instead of waiting, because a stall there could wait on egress forever. The drop is counted in
 ``DROP_COUNT`` and sets ``STATUS.DROP``. The dropped beat's bytes are not added to the stream; the stream
 continues with the next stored beat. The packet processor's admission limit prevents drops in service: it must
-keep each queue's held bytes (accepted and not yet returned) below 32,768 cells (1 MiB), which is the region
-of 2^14 - 2 bursts plus the tail and head caches.
+keep each queue's held bytes (accepted and not yet returned), including the beat it sends, at or below
+32,767 cells (1,048,544 bytes). A drop needs a full region (32,764 cells) and three full cells in the tail,
+which is already 32,767 cells, so no beat within the limit is dropped, whatever the head cache holds.
 
 Dequeue port (east edge)
 ------------------------
@@ -340,8 +345,10 @@ stated to be free.
    * - Two beats of one queue back to back
      - Both are taken in consecutive cycles. The second sees the first's fill offset and slot update.
    * - A merge write and a drain read of one bank
-     - The drain read goes first. The write waits in its bank's write buffer, unless the buffer is full.
-       Data follows age, so the read gets the data of every older write of its word.
+     - The drain read goes first. The write waits in its bank's write buffer. A write never goes to the bank,
+       and is never forwarded, ahead of an older drain read of its word; when the buffer is full, the beats
+       behind it wait instead. Data follows age, so the read gets the data of every older write of its word
+       and of no younger one.
    * - A move and a refill reserving one queue's head slots
      - They cannot both reserve for one queue in one cycle, because a move needs no burst of the queue in HBM
        and a refill needs one. Slots are reserved in cell order, so the cells leave in order.
@@ -358,7 +365,8 @@ stated to be free.
      - Spills of that queue stop. Its beats wait while the tail has room, and are dropped once the tail holds
        three full cells. Other queues go on.
    * - APB writes during traffic
-     - ``HBM_BASE`` takes effect for bursts issued after the write completes. Software must not change it while
+     - ``HBM_BASE`` takes effect when the core takes the write, which is before the APB access completes, so
+       bursts issued during the access may carry either base. Software must not change it while
        a queue holds bursts in HBM, because reads would then use the new base. ``QUEUE_SELECT`` takes effect at
        once. Writes to ``STATUS`` clear only the bits written as 1; an event in the same cycle sets its bit
        again.
@@ -377,19 +385,24 @@ that every gate is open while the core reset is held and the APB side sees it.
 **Core reset alone.** Every queue becomes empty: the cells and partial cells that the slice held, and all
 pointers of the HBM regions, are lost. The HBM controller, the packet processor and the egress scheduler are
 reset with it, so nothing is carried across. ``STATUS``, the counters and ``QUEUE_SELECT`` return to zero.
-``HBM_BASE`` keeps its value, so the slice never writes another slice's region. From the first edge at
-which the reset is low until the synchronized release, ``in_ready``, ``deq_req_ready`` and ``hbm_rd_ready``
-are low, and ``hbm_wr_valid``, ``hbm_rd_req_valid`` and ``deq_cell_valid`` are low. The ready outputs rise in
+``HBM_BASE`` keeps its value, so the slice never writes another slice's region. The reset falls
+asynchronously. A transfer at the first ``clk_core`` edge after ``core_rst_n`` falls is discarded by the
+slice, and by the packet processor, scheduler and HBM controller port, which are reset with it. From the
+second edge until the synchronized release, ``in_ready``, ``deq_req_ready`` and ``hbm_rd_ready`` are low,
+and ``hbm_wr_valid``, ``hbm_rd_req_valid`` and ``deq_cell_valid`` are low. The ready outputs rise in
 the second ``clk_core`` cycle after the synchronized release; a transfer offered in the first cycle after
 ``core_rst_n`` rises is taken as soon as they do. An APB access that the APB side had already seen
-acknowledged completes normally with its held data. One that it had not completes with ``apb_pslverr``, and
-so does every access while the core is in reset.
+acknowledged (its first synchronizer stage had sampled the acknowledge high) completes normally with its
+held data, which no reset clears. One that it had not completes with ``apb_pslverr``, and so does every
+access while the core is in reset and for up to four ``pclk`` cycles after ``core_rst_n`` rises, while the
+APB side still sees the reset.
 
 **APB reset alone.** Only the APB side of the handshake is reset. An access in progress is abandoned; a write
 that the core had already taken stays done. The core side returns to idle, and the registers, ``HBM_BASE``
 and all traffic are unaffected. ``apb_pready`` and ``apb_pslverr`` are low while ``presetn`` is low.
 
 **Both resets.** This is the power-up reset. It does all of the above and also clears ``HBM_BASE`` to zero.
+The two resets count as together when both are low for at least 40 ns at the same time.
 
 Rates
 -----
@@ -399,11 +412,14 @@ With the HBM controller keeping its ready inputs high and returning reads within
 - The ingress port takes at least four beats in every five cycles, sustained, for any mix of queues and beat
   sizes: queues in turn, queues of one residue mod 4, and one queue at four beats in five cycles whose cells
   spill to HBM.
-- The dequeue port returns one cell a cycle, sustained, when the requests are spread over at least 32 queues
-  in turn that have cells in the slice or in HBM. One queue whose cells come from HBM gets at most 4 cells
-  in each read round trip, about 36 cells per 1,000 cycles at 96 cycles of read latency, because its four
-  head slots are held from read issue until dequeue. 16 queues of one residue mod 4 then get about 580
-  cells per 1,000 cycles.
+- The dequeue port returns one cell a cycle, sustained, when the requests are spread over at least 40 queues
+  in turn that have cells in the slice or in HBM. A refill read needs two free head slots, so the read of a
+  queue's cells 2j and 2j + 1 is issued only once cell 2j - 3 has left, and it must return before the
+  queue's next requests reach cell 2j, three turns later. With N queues in turn that needs 3N cycles to
+  cover the read latency and the slice's own pipeline, up to 111 cycles, so N is at least 37.
+- With fewer queues in turn, requests wait for their reads and miss. A miss returns nothing in its own slot
+  and later takes a slot in which no request is taken, so every miss costs one cell of throughput. Sixteen
+  queues of one residue mod 4, each with its cells in HBM, get at most 500 cells per 1,000 cycles.
 - A head-cache hit returns in 4 cycles.
 
 Scan

@@ -127,18 +127,25 @@ Dequeue reads go first, so writes wait in per-bank buffers.
 HBM round trip
 ~~~~~~~~~~~~~~
 
-The figures assume an HBM read latency of L = 96 cycles from request to first beat. A head slot is held from
-read issue to dequeue, which is L plus up to 15 cycles of the slice's own pipeline. One queue whose cells come
-from HBM therefore gets at most 4 / 111 cells a cycle, about 36 per 1,000 cycles. One cell a cycle needs at
-least 28 queues in turn, and we specify 32 to leave room for the round-robin's granularity. Sixteen queues of
-one residue mod 4 get about 580 cells per 1,000 cycles.
+The figures assume an HBM read latency of L = 96 cycles from request to first beat. The slice's own part of
+the round trip (refill arbiter, request register, return buffer, head write, dequeue lookup) is up to 15
+cycles. A read needs two free head slots, so with four slots the read of a queue's cells 2j and 2j + 1 is
+issued once cell 2j - 3 has left. With N queues requested in turn, cell 2j is requested 3N cycles after cell
+2j - 3, so hits need 3N >= L + 15 = 111, or N >= 37. We specify at least 40 queues in turn for one cell a
+cycle.
+
+With fewer queues the requests wait for their reads. A miss returns nothing in its own slot and later takes a
+slot in which no request is taken, so each miss costs one cell. Sixteen queues of one residue mod 4, all fed
+from HBM, miss on every request and get at most 500 cells per 1,000 cycles.
 
 Admission limit
 ~~~~~~~~~~~~~~~
 
 A queue can hold (2^14 - 2) x 2 = 32,764 cells in HBM, three full cells and a partial cell in the tail, and
-four cells in the head. The packet processor must keep each queue's held data below 32,768 cells (1 MiB).
-Beats beyond that are dropped and counted, never stalled.
+four cells in the head. A beat is dropped only when the region is full and the tail holds three full cells,
+which is 32,767 full cells already, whatever the head holds. The packet processor must therefore keep each
+queue's held data, including the beat it sends, at or below 32,767 cells (1,048,544 bytes). Beats beyond
+that are dropped and counted, never stalled.
 
 Flops and scan
 ~~~~~~~~~~~~~~
@@ -150,8 +157,10 @@ register, for about 9,000 to 10,500 flops in all. The microarchitecture note giv
 synthesis.
 
 The 24 scan chains hold at most 500 flops each and are balanced within 10%. The APB flops (bridge and
-register file) have their own chain. Chains may cross between the gated branches of ``clk_core``, which share
-one trunk within 80 ps, so hold buffers serve there and no lockup latch is needed.
+register file) have their own chain, filled up to the balance with ``clk_free`` flops, with a lockup latch
+where it passes from the ``pclk`` tree to the ``clk_core`` tree, whose skew nothing bounds. Other chains may
+cross between the gated branches of ``clk_core``, which share one trunk within 80 ps, so hold buffers serve
+there and no lockup latch is needed.
 
 Ports
 ~~~~~
@@ -277,7 +286,9 @@ Power
 
 The power target is set by the drop limit. We share the 3% static drop limit between the levels: the block
 takes 1.5% (10.5 mV at 0.7 V) and leaves the rest for the chip's grid above it. We estimate about 60 mW at the
-workload, of which the eight SRAMs take 24 mW at 3 mW each, or 86 mA at 0.7 V. Fed from M7 straps across the
-whole block, the M1 and M2 rails carry about 0.6 uA per um. Over a 10.8 um span between M5 straps, the rail
-drop is well under 0.1 mV, so the drop is set by the via stacks and the M5 to M7 mesh. The power grid's pitches
-are chosen in the flow's grid script, and the sign-off drop is the figure that counts.
+workload, of which the eight SRAMs take 24 mW at 3 mW each, or 86 mA at 0.7 V. The standard cells take about
+51 mA over about 26,600 um2. One VDD rail feeds two rows, so rails repeat every 0.54 um and carry about
+1.05 uA per um. M1 and M2 rails of 0.018 um in parallel give about 28 ohm per um, so over a 10.8 um span
+between M5 straps the rail drops I R S^2 / 8 = 0.43 mV, and about 1 mV in the dense channels: 4 to 10% of
+the block's budget. The rest goes to the via stacks and the M5 to M7 mesh. The power grid's pitches are
+chosen in the flow's grid script, and the sign-off drop is the figure that counts.
