@@ -1,0 +1,17 @@
+// Regional clock gate, one kit ICG cell.
+
+module voq_icg (
+    input  logic clock,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clock
+);
+
+    ICGx4_ASAP7_75t_R u_cell (
+        .CLK  (clock),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clock)
+    );
+
+endmodule
