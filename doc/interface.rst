@@ -395,7 +395,8 @@ the second ``clk_core`` cycle after the synchronized release; a transfer offered
 acknowledged (its first synchronizer stage had sampled the acknowledge high) completes normally with its
 held data, which no reset clears. One that it had not completes with ``apb_pslverr``, and so does every
 access while the core is in reset and for up to four ``pclk`` cycles after ``core_rst_n`` rises, while the
-APB side still sees the reset.
+APB side still sees the reset. A write that completes with ``apb_pslverr`` because of a core reset may or
+may not have taken effect, since the core can take it just before the reset; software writes it again.
 
 **APB reset alone.** Only the APB side of the handshake is reset. An access in progress is abandoned; a write
 that the core had already taken stays done. The core side returns to idle, and the registers, ``HBM_BASE``
