@@ -1,0 +1,153 @@
+PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DESIGN = wasat_voq
+BUILD ?= $(PROJECT_ROOT)/build/$(DESIGN)
+NUM_CORES ?= 4
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+IMAGE_EXE ?= openroad
+DESIGN_JSON ?= $(PROJECT_ROOT)/designs/$(DESIGN).json
+RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null))
+
+include $(PROJECT_ROOT)/tools/tools.mk
+
+# SLOW CORNER
+# Every flavour of the kit's cells at SS, and the SRAM's only view, which is typical.
+SLOW_LIBS = $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)VT_SS_nldm_220123.lib)) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# ORFS, with the flow's results under the build folder.
+# DONT_USE_CELLS goes on the command line because the platform's config overwrites it: flops without a
+# scan twin, latches and clock gates stay out of every repair, as the platform's small cells do.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx*_ASAP7* DLLx*_ASAP7* ICG*
+RESULTS = $(BUILD)/orfs/results/asap7/$(DESIGN)/base
+STAMPS = $(BUILD)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	WORK_HOME=$(BUILD)/orfs NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
+	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_FILES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's input files and its settings from the command line, and is
+# rewritten only when they change, so make redoes a stage for new content and not for a new date.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl \
+	flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/clock_cells.tcl constraints/func.sdc)
+PLACE_INPUTS = $(PROJECT_ROOT)/flow/config.mk
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/func.sdc,$(SLOW_LIBS))
+
+$(STAMPS)/floorplan.sum: $(BUILD)/synth.v FORCE
+	$(call stamp,$@,$(BUILD)/synth.v $(FLOORPLAN_INPUTS),$(DONT_USE_CELLS))
+
+$(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$@,$(RESULTS)/2_floorplan.odb $(PLACE_INPUTS),$(DONT_USE_CELLS))
+
+# SYNTHESIS
+.PHONY: synth
+synth: $(BUILD)/synth.v
+
+# The RTL is hashed again afterwards, so that an edit during the run does not leave a stale netlist.
+$(BUILD)/synth.v: $(STAMPS)/synth.sum
+	$(run_synthesis)
+	@sha256sum --quiet -c $< 2>/dev/null || { rm -f $@; echo "The RTL changed during synthesis: run make again"; exit 1; }
+	@awk '/^ *[A-Za-z0-9]+_ASAP7_75t_(R|L|SL) / { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
+		END { printf "Synthesis: %d kit cells, SLVT %.1f%% (at most 28%%)\n", cells, 100 * slvt / cells; exit (slvt > 0.28 * cells) }' $@ \
+		|| { rm -f $@; echo "Too many SLVT cells"; exit 1; }
+
+# FLOORPLAN
+# Die, pins, scan swap, SRAMs, taps, grid and clock cells, each by its own hook in config.mk.
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(BUILD)/logs
+	$(ORFS) do-yosys do-1_synth do-floorplan > $(BUILD)/logs/floorplan.log 2>&1 || (tail -30 $(BUILD)/logs/floorplan.log; exit 1)
+	@grep -h "^Floorplan:\|^Scan swap:\|^Macro \|^Clock " $(BUILD)/logs/floorplan.log
+
+# PLACEMENT
+.PHONY: place
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	@mkdir -p $(BUILD)/logs
+	$(ORFS) do-place > $(BUILD)/logs/place.log 2>&1 || (tail -30 $(BUILD)/logs/place.log; exit 1)
+	@grep -h "GPL-1019\|Design area" $(BUILD)/logs/place.log | tail -2
+
+# PLACED TIMING
+# At the slow corner with ideal clocks and the functional SDC; worst paths go to the reports folder.
+.PHONY: place-report
+place-report: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/reports
+	@PLACED_DB=$< REPORTS=$(BUILD)/reports SDC=$(PROJECT_ROOT)/constraints/func.sdc \
+	LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYOUT) $(PROJECT_ROOT)/flow/place_report.tcl > $(BUILD)/logs/place_report.log 2>&1 \
+	|| (tail -20 $(BUILD)/logs/place_report.log; exit 1)
+	@grep "^Placed" $(BUILD)/logs/place_report.log
+	@head -12 $(BUILD)/reports/place_setup_summary.rpt
+
+# CI
+# The flow through placement, held to its constraints, macros and supplies, then the equivalence check.
+.PHONY: ci-place
+ci-place: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/logs
+	@for mode in func shift; do \
+		MODE=$$mode SDC=$(PROJECT_ROOT)/constraints/$$mode.sdc PLACED_DB=$< LOGS=$(BUILD)/logs \
+		LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT) $(PROJECT_ROOT)/flow/ci_place.tcl > $(BUILD)/logs/ci_place_$$mode.log 2>&1; \
+		status=$$?; grep "^CI" $(BUILD)/logs/ci_place_$$mode.log; \
+		if [ $$status -ne 0 ]; then exit 1; fi; \
+	done
+
+# PLACED VIEWS
+# DEF for the checks and the picture, and the netlist with and without the scan outputs.
+$(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/placed_functional.v &: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/logs
+	PLACED_DB=$< OUT=$(BUILD)/placed $(LAYOUT) $(PROJECT_ROOT)/flow/write_placed.tcl > $(BUILD)/logs/write_placed.log 2>&1
+
+# FLOORPLAN CHECK
+CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	$(IMAGE_EXE) -exit -no_init $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-selftest
+check-floorplan: $(BUILD)/placed.def
+	@CHECK_DEF=$< $(CHECK_FLOORPLAN) > $(BUILD)/logs/check_floorplan.log 2>&1; \
+	status=$$?; grep "^PASS\|^FAIL\|^NOTE" $(BUILD)/logs/check_floorplan.log; exit $$status
+
+# Two broken copies of the placed design, one with the first west-column SRAM turned to N and one with
+# in_valid moved to the north edge, must each fail with the fault named.
+check-floorplan-selftest: $(BUILD)/placed.def
+	sed '0,/fakeram7_64x256 + FIXED \(( [0-9]* [0-9]* )\) FN ;/s//fakeram7_64x256 + FIXED \1 N ;/' \
+		$< > $(BUILD)/broken_macro.def
+	awk '/^DIEAREA/ { top = $$8 } $$2 == "in_valid" && $$3 == "+" { moving = 1 } \
+		moving && /FIXED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 100000 " top " )"); moving = 0 } { print }' \
+		$< > $(BUILD)/broken_pin.def
+	@for fault in macro:"in the west column" pin:"pins on their planned edges"; do \
+		def=$(BUILD)/broken_$${fault%%:*}.def; \
+		if CHECK_DEF=$$def $(CHECK_FLOORPLAN) > $$def.log 2>&1; then \
+			echo "check_floorplan passed $$def"; exit 1; fi; \
+		grep "^FAIL.*$${fault#*:}" $$def.log || { echo "check_floorplan failed $$def for another reason"; exit 1; }; \
+	done
+	@echo "check_floorplan failed both broken copies"
+
+# EARLY SIGN-OFF
+.PHONY: early
+early: $(BUILD)/placed.def
+	cd $(PROJECT_ROOT) && signoff run signoff/$(DESIGN).toml --early $<
+
+# PICTURE
+.PHONY: picture
+picture: $(BUILD)/placed.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$(BUILD)/placed.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(IMAGE_EXE) -exit -no_init $(PROJECT_ROOT)/flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	@ls -l $(BUILD)/placed.png
