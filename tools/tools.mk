@@ -1,0 +1,65 @@
+# TOOLS
+comma := ,
+empty :=
+space := $(empty) $(empty)
+SYNTHESIS_EXE ?= gatesyn
+OPENROAD_EXE ?= $(shell command -v laypnr)
+SIMULATOR ?= poppy sim
+EQUIVALENCE_EXE ?= eqcheck
+
+# SYNTHESIS
+# tools/synth.tcl reads the slow corner of the kit and the SDC of functional mode.
+SYNTH_NETLIST_FILES = $(BUILD)/synth.v
+
+define run_synthesis
+	@test -n "$(RTL_FILES)" || { echo "No RTL files: $(DESIGN_JSON) names none"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	@echo "Synthesis of $(DESIGN) into $(BUILD)/synth.v"
+	@SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(PROJECT_ROOT)/constraints/func.sdc SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_OUT=$(BUILD) SYNTH_REPORTS=$(BUILD)/reports PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	$(SYNTHESIS_EXE) $(PROJECT_ROOT)/tools/synth.tcl > $(BUILD)/logs/synth.log 2>&1 \
+	|| (tail -20 $(BUILD)/logs/synth.log; exit 1)
+	@grep -h "FLOW-040" $(BUILD)/logs/synth.log
+endef
+
+# EQUIVALENCE
+# The checker refuses inputs through a symbolic link or in its own folder, so it runs in the real
+# build folder with its inputs one level down. scan_en is held low and scan_out is left out of both
+# designs, since the chains are stitched after synthesis. Both resets are named, so that states that
+# no reset reaches (such as the APB read data before its first access) are not compared, and an x
+# of the RTL (the reference's findings name each) may take any value.
+EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
+.PHONY: eqcheck-ci
+eqcheck-ci: $(BUILD)/placed_functional.v
+	@sha256sum --quiet -c $(STAMPS)/synth.sum 2>/dev/null || { echo "The RTL changed after synthesis: run make again"; exit 1; }
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(SYNTHESIS_EXE) ref --top $(DESIGN) --remove-port scan_out $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+		-o $(EQUIVALENCE_DIR)/in/reference.v --findings $(EQUIVALENCE_DIR)/in/reference.found $(RTL_FILES) \
+		> $(EQUIVALENCE_DIR)/reference.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1)
+	cp $(BUILD)/placed_functional.v $(EQUIVALENCE_DIR)/in/placed.v
+	cp -r $(BUILD)/synth_stages $(EQUIVALENCE_DIR)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/reference.v', 'in/reference.v.boxes']" \
+		"  - ['in/placed.v', 'in/reference.v.boxes']" \
+		"verilog_design1_top: $(DESIGN)" \
+		"verilog_design2_top: $(DESIGN)" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+		"mode: replace" \
+		"golden_x: $$(grep -q '^\(x\|undriven\|full_case\|parallel_case\) ' $(EQUIVALENCE_DIR)/in/reference.found \
+			&& echo dont_care || echo free)" \
+		"unset_registers: chosen_after_reset" \
+		"coarse_cells: true" \
+		"clock: [clk_core, pclk, scan_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"reset: {core_rst_n: 0, presetn: 0}" \
+		"reset_cycles: 8" \
+		"hints: ['in/stages']" \
+		"threads: $(NUM_CORES)" \
+		"budget_wall_s: 3600" \
+		"report_json: report.json" \
+		> $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_EXE) --config job.yaml > check.log 2>&1; status=$$?; \
+		tail -5 check.log; exit $$status
