@@ -388,8 +388,10 @@ reset with it, so nothing is carried across. ``STATUS``, the counters and ``QUEU
 ``HBM_BASE`` keeps its value, so the slice never writes another slice's region. The reset falls
 asynchronously. A transfer at the first ``clk_core`` edge after ``core_rst_n`` falls is discarded by the
 slice, and by the packet processor, scheduler and HBM controller port, which are reset with it. From the
-second edge until the synchronized release, ``in_ready``, ``deq_req_ready`` and ``hbm_rd_ready`` are low,
-and ``hbm_wr_valid``, ``hbm_rd_req_valid`` and ``deq_cell_valid`` are low. The ready outputs rise in
+second edge until the synchronized release, ``in_ready``, ``deq_req_ready`` and ``hbm_rd_ready`` are low.
+``hbm_wr_valid``, ``hbm_rd_req_valid`` and ``deq_cell_valid`` come from gated regions whose gates open only at
+the first edge of the reset, so they are low from the third edge, and the other side, being in reset,
+ignores them at the second. The ready outputs rise in
 the second ``clk_core`` cycle after the synchronized release; a transfer offered in the first cycle after
 ``core_rst_n`` rises is taken as soon as they do. An APB access that the APB side had already seen
 acknowledged (its first synchronizer stage had sampled the acknowledge high) completes normally with its
