@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% derates, 30 ps of setup
+uncertainty and ideal clocks until the clock tree is built. Area is the standard-cell area without taps; the
+SRAMs add 12,449 um2. A dash is a figure that the stage does not produce yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-1
+     - core units before the final arbiter changes
+     - placement
+     - -17.8
+     - -
+     - -
+     - mouths of the column channels
+     - -
+     - -
+     - `Placement`_
+   * - place-2
+     - as place-1, channel-mouth blockages
+     - placement
+     - +24.3
+     - 0
+     - +28.2
+     - -
+     - -
+     - 11,450
+     - `Placement`_
+   * - place-3
+     - snapshot of the finished core units
+     - placement, trial global route
+     - -3.4
+     - -3.4
+     - +28.6
+     - 272 edges, M6 over the inner SRAM columns
+     - -
+     - 11,470
+     - `Placement`_
+   * - place-4
+     - commit 3940216 (the RTL of this trial netlist)
+     - placement
+     - -24.4
+     - -243.2
+     - +28.4
+     - not run
+     - -
+     - 11,522
+     - `Placement`_
+   * - mutants-1
+     - commit 3940216
+     - sign-off of the sources
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Mutants`_
+
+.. _Placement: placement.rst
+.. _Mutants: mutants.rst
