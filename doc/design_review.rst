@@ -184,3 +184,11 @@ named as in the testbench note.
      - minor
      - The plan gives 0.43 mV a span, 1 mV in dense channels, against the 10.5 mV block budget.
      - Static drop in the sign-off run
+   * - T1
+     - Found by the bench from a random start: ``hbm_wr_valid``, ``hbm_rd_req_valid`` and ``deq_cell_valid``
+       were still high at the second edge of a core reset, because their regions' gates open only at the
+       first edge.
+     - minor
+     - The specification states that these valid outputs are low from the third edge. The other side is in
+       reset at the second and ignores them. Ready outputs, on ``clk_free``, are low from the second.
+     - ``test=resets`` from a random start
