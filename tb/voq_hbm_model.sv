@@ -1,5 +1,6 @@
 module voq_hbm_model
     import voq_tb_pkg::*;
+    import voq_ref_model_pkg::NUM_QUEUES;
 (
     input  logic         clk,
     input  logic         rst_n,
@@ -54,8 +55,8 @@ module voq_hbm_model
 
     logic [255:0] memory[bit [28:0]];
     int           burst_state[bit [27:0]];
-    int           next_write_burst[64];
-    int           reads_outstanding[64];
+    int           next_write_burst[NUM_QUEUES];
+    int           reads_outstanding[NUM_QUEUES];
     read_t        reads[$];
     longint       read_order = 0;
 
@@ -88,7 +89,7 @@ module voq_hbm_model
         hbm_rd_tag = '0;
         hbm_rd_last = 1'b0;
         return_addr = '0;
-        for (int q = 0; q < 64; q++) begin
+        for (int q = 0; q < NUM_QUEUES; q++) begin
             next_write_burst[q] = 0;
             reads_outstanding[q] = 0;
         end
@@ -96,6 +97,13 @@ module voq_hbm_model
 
     function automatic string burst_name(logic [27:0] addr);
         return $sformatf("queue %0d burst %0d (address 0x%07h)", addr[19:14], addr[13:0], addr);
+    endfunction
+
+    function automatic bit known_queue(logic [27:0] addr, string port);
+        if (int'(addr[19:14]) < NUM_QUEUES)
+            return 1'b1;
+        report_error($sformatf("HBM %s of %s names a queue the slice does not have", port, burst_name(addr)));
+        return 1'b0;
     endfunction
 
     function automatic int state_of(logic [27:0] addr);
@@ -113,7 +121,7 @@ module voq_hbm_model
         memory.delete();
         burst_state.delete();
         reads.delete();
-        for (int q = 0; q < 64; q++) begin
+        for (int q = 0; q < NUM_QUEUES; q++) begin
             next_write_burst[q] = 0;
             reads_outstanding[q] = 0;
         end
@@ -126,12 +134,13 @@ module voq_hbm_model
     function automatic void take_write_beat();
         logic [27:0] addr = hbm_wr_addr;
         int queue = addr[19:14];
+        bit known = known_queue(addr, "write");
 
         check_base(addr, "write");
         if (!writing) begin
             if (hbm_wr_last)
                 report_error($sformatf("HBM write of %s starts with hbm_wr_last high", burst_name(addr)));
-            if (addr[13:0] != 14'(next_write_burst[queue]))
+            if (known && addr[13:0] != 14'(next_write_burst[queue]))
                 report_error($sformatf("HBM write of %s, expected burst %0d of the queue", burst_name(addr),
                                        next_write_burst[queue]));
             case (state_of(addr))
@@ -143,7 +152,8 @@ module voq_hbm_model
             burst_state[addr] = WRITING;
             writing = 1'b1;
             writing_addr = addr;
-            next_write_burst[queue] = (next_write_burst[queue] + 1) % 16384;
+            if (known)
+                next_write_burst[queue] = (next_write_burst[queue] + 1) % 16384;
         end else begin
             if (!hbm_wr_last)
                 report_error($sformatf("HBM write of %s has a third beat, or its second lacks hbm_wr_last",
@@ -162,6 +172,7 @@ module voq_hbm_model
     function automatic void take_read_request();
         logic [27:0] addr = hbm_rd_req_addr;
         int queue = addr[19:14];
+        bit known = known_queue(addr, "read");
         int outstanding = 0;
         int early;
         read_t read;
@@ -176,11 +187,12 @@ module voq_hbm_model
             READING:   report_error($sformatf("HBM read of %s while its read is outstanding", burst_name(addr)));
             default: ;
         endcase
-        if (reads_outstanding[queue] >= 2)
+        if (known && reads_outstanding[queue] >= 2)
             report_error($sformatf("HBM read of %s makes three reads outstanding for the queue", burst_name(addr)));
 
         burst_state[addr] = READING;
-        reads_outstanding[queue]++;
+        if (known)
+            reads_outstanding[queue]++;
         read.addr = addr;
         read.tag = hbm_rd_req_tag;
         read.data[0] = memory.exists({addr, 1'b0}) ? memory[{addr, 1'b0}] : '0;
@@ -242,7 +254,8 @@ module voq_hbm_model
         end else begin
             returning = 1'b0;
             burst_state.delete(current.addr);
-            reads_outstanding[current.addr[19:14]]--;
+            if (int'(current.addr[19:14]) < NUM_QUEUES)
+                reads_outstanding[current.addr[19:14]]--;
         end
     endfunction
 

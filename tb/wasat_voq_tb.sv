@@ -262,11 +262,15 @@ module wasat_voq_tb;
     bit     request_offered = 1'b0;
     int     request_queue = 0;
 
-    int unsigned requested[64];
-    request_t    waiting[64][$];
-    bit          small_queue[64];
-    longint      return_ring[64][4];
-    int unsigned spill_cursor[64];
+    // Arrays of queues are sized to a power of two at or above NUM_QUEUES. Verilator 5.046 applies push_back
+    // and pop_front to a copy of the element when the array size is not a power of two, so the queue never grows.
+    localparam int QUEUE_SLOTS = 1 << $clog2(NUM_QUEUES);
+
+    int unsigned requested[NUM_QUEUES];
+    request_t    waiting[QUEUE_SLOTS][$];
+    bit          small_queue[NUM_QUEUES];
+    longint      return_ring[NUM_QUEUES][4];
+    int unsigned spill_cursor[NUM_QUEUES];
     int unsigned spill_cell[bit [28:0]];
 
     // statistics
@@ -291,6 +295,18 @@ module wasat_voq_tb;
         end
         ingress_beat = '{queue: 0, bytes: 0, data: '0, eop: 1'b0};
     end
+
+    // QUEUE NUMBERS
+    // A build of fewer than 64 queues takes port queue numbers at or above NUM_QUEUES as the queue that number
+    // less NUM_QUEUES, on the ingress and the dequeue port alike
+    function automatic int queue_of(int port_queue);
+        return port_queue % NUM_QUEUES;
+    endfunction
+
+    // QUEUE_STATUS reads zero while QUEUE_SELECT names a queue the build lacks
+    function automatic bit queue_shown();
+        return int'(model.queue_select) < NUM_QUEUES;
+    endfunction
 
     // INGRESS AND EGRESS CHOICES
     function automatic int bad_size();
@@ -374,8 +390,9 @@ module wasat_voq_tb;
         endcase
     endfunction
 
-    // The scheduler asks only for cells that are complete
-    function automatic bit can_request(int queue);
+    // The scheduler asks only for cells that are complete. The queue is as given at the port.
+    function automatic bit can_request(int port_queue);
+        int queue = queue_of(port_queue);
         return requested[queue] < model.cells_complete(queue);
     endfunction
 
@@ -465,6 +482,10 @@ module wasat_voq_tb;
         cell_t expected;
         longint latency;
 
+        if (queue >= NUM_QUEUES) begin
+            report_error($sformatf("cell returned for queue %0d, which the slice does not have", queue));
+            return;
+        end
         if (waiting[queue].size() == 0) begin
             report_error($sformatf("cell returned for queue %0d, which has no request waiting", queue));
             return;
@@ -501,15 +522,16 @@ module wasat_voq_tb;
     endfunction
 
     function automatic void take_beat();
+        int queue = queue_of(ingress_beat.queue);
         beat_outcome_t outcome;
-        outcome = model.store_beat(ingress_beat.queue, ingress_beat.bytes, ingress_beat.data, ingress_beat.eop, cycle);
+        outcome = model.store_beat(queue, ingress_beat.bytes, ingress_beat.data, ingress_beat.eop, cycle);
         beats_accepted++;
         last_accept_cycle = cycle;
         case (outcome)
             BEAT_STORED: begin
                 beats_stored++;
-                if (model.held_cells(ingress_beat.queue) > HEAD_CELLS)
-                    small_queue[ingress_beat.queue] = 1'b0;
+                if (model.held_cells(queue) > HEAD_CELLS)
+                    small_queue[queue] = 1'b0;
             end
             BEAT_BAD: beats_bad++;
             BEAT_DROPPED: beats_dropped++;
@@ -517,7 +539,8 @@ module wasat_voq_tb;
         endcase
     endfunction
 
-    function automatic void take_request(int queue);
+    function automatic void take_request(int port_queue);
+        int queue = queue_of(port_queue);
         request_t request;
         request.accept_cycle = cycle;
         request.index = requested[queue];
@@ -532,7 +555,10 @@ module wasat_voq_tb;
     // HBM writes must carry the queue's own cells in order, cells that moved straight to the head aside
     function automatic void take_hbm_write();
         int queue = hbm_wr_addr[19:14];
-        longint index = model.find_cell(queue, spill_cursor[queue], hbm_wr_data);
+        longint index;
+        if (queue >= NUM_QUEUES)
+            return;
+        index = model.find_cell(queue, spill_cursor[queue], hbm_wr_data);
         if (index < 0) begin
             report_error($sformatf("HBM write to 0x%07h carries no cell of queue %0d at or after cell %0d",
                                    hbm_wr_addr, queue, spill_cursor[queue]));
@@ -974,8 +1000,8 @@ module wasat_voq_tb;
 
         // FILL: a backlog in HBM for every queue, at offset 16, and more for the queues that the residue phases drain
         phase_cycles = warmup + window;
-        target = 3 * phase_cycles / 64 + 8;
-        residue_target = target + 2 * 5 * phase_cycles / 128;
+        target = 3 * phase_cycles / queue_count + 8;
+        residue_target = target + 2 * 5 * phase_cycles / (8 * drained_queues.size());
         hot_queue = 6;
         align_queues(all_queues, 16);
         ingress_queues = all_queues;
@@ -1056,8 +1082,8 @@ module wasat_voq_tb;
         if (figure_in < 800)
             report_error($sformatf("ingress took %0d beats per 1000 cycles, below 800", figure_in));
         if (figure_out < 1000)
-            report_error($sformatf("dequeue returned %0d cells per 1000 cycles over 64 queues in turn, below 1000",
-                                   figure_out));
+            report_error($sformatf("dequeue returned %0d cells per 1000 cycles over %0d queues in turn, below 1000",
+                                   figure_out, queue_count));
         if (hits_checked == 0)
             report_error("no hit was seen");
         $display("FIGURE in_beats_per_kcycle %0d", figure_in);
@@ -1679,10 +1705,51 @@ module wasat_voq_tb;
 
         // The new base holds for the next bursts
         ingress_mode = INGRESS_FIFO;
-        send_cells(50, 12);
+        send_cells(40, 12);
         wait_ingress_empty();
         wait_bursts(bursts, "after the HBM_BASE write");
         drain_all();
+        check_registers();
+
+        if (queue_count < 64)
+            queue_aliases();
+    endtask
+
+    // QUEUE ALIASES
+    // Port queue numbers at or above NUM_QUEUES reach the queue below on both ports, and the cells leave
+    // with the queue's own number. QUEUE_SELECT keeps the number written and shows no queue for it.
+    task automatic queue_aliases();
+        int aliased[$] = '{0, (63 - queue_count) / 2, 63 - queue_count};
+        int shown = 63 - queue_count;
+        logic [31:0] status;
+
+        ingress_mode = INGRESS_FIFO;
+        foreach (aliased[i]) begin
+            send_beat(aliased[i], 20);
+            send_beat(aliased[i] + queue_count, 32);
+            send_beat(aliased[i], 12, 1'b1);
+            send_cells(aliased[i] + queue_count, 3, 7);
+        end
+        wait_ingress_empty();
+        wait_cycles(300);
+        check_registers();
+
+        reg_write(REG_QUEUE_SELECT, shown + queue_count);
+        check_registers();
+        reg_check(REG_QUEUE_STATUS, queue_shown() ? fresh_queue_status(shown) : 32'd0, 32'hFFFF_FFFF,
+                  " for a queue number the build lacks");
+        queue_status(shown, status);
+        if (status !== fresh_queue_status(shown))
+            report_error($sformatf("QUEUE_STATUS of queue %0d is 0x%08h, expected 0x%08h", shown, status,
+                                   fresh_queue_status(shown)));
+
+        // requests alternate between the two numbers of each queue
+        egress_mode = EGRESS_FIFO;
+        foreach (aliased[i])
+            for (int n = requested[aliased[i]]; n < model.cells_complete(aliased[i]); n++)
+                egress_fifo.push_back(aliased[i] + ((n % 2 == 0) ? queue_count : 0));
+        wait_requests_done();
+        egress_mode = EGRESS_IDLE;
         check_registers();
     endtask
 
@@ -1836,7 +1903,7 @@ module wasat_voq_tb;
 
     // RANDOM TRAFFIC
     task automatic run_random();
-        int first = scenario.range(0, 40);
+        int first = scenario.range(0, queue_count - 24);
         logic [7:0] base = 8'(scenario.range(1, 255));
 
         watchdog_cycles = 200000;
@@ -1861,7 +1928,7 @@ module wasat_voq_tb;
             case (slice % 4)
                 0: counter_check_in_traffic(REG_BEAT_COUNT);
                 1: counter_check_in_traffic(REG_CELL_COUNT);
-                2: reg_write(REG_QUEUE_SELECT, scenario.range(0, 63));
+                2: reg_write(REG_QUEUE_SELECT, scenario.range(0, queue_count - 1));
                 default: counter_check_in_traffic(REG_EOP_COUNT);
             endcase
         end
