@@ -162,6 +162,17 @@ where it passes from the ``pclk`` tree to the ``clk_core`` tree, whose skew noth
 cross between the gated branches of ``clk_core``, which share one trunk within 80 ps, so hold buffers serve
 there and no lockup latch is needed.
 
+Size
+~~~~
+
+The first full synthesis gives 72,349 cells with 11,317 registers, and placement 84,313 cells and 4,727
+taps, against the 50,000 cells first planned. The queue state (5,151 flops) and the tail write buffers are
+most of the difference. ``NUM_QUEUES`` at 48 gives 65,363 synthesized cells, but the workload then returns
+995 cells per 1,000 cycles, because a queue's refill read has only 3 x 48 = 144 cycles and a fully loaded
+HBM return port stretches reads to 122. The requirement keeps the throughput unchanged, so the build stays
+at 64 queues and the planned size is the measured one: about 85,000 placed cells, under the ceiling of
+100,000.
+
 Ports
 ~~~~~
 
