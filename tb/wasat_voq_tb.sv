@@ -1879,7 +1879,8 @@ module wasat_voq_tb;
     task automatic run_murphi();
         string names = "region_full,move_rule,refill_rule,hit_order";
         string name = "";
-        watchdog_cycles = 100000;
+        // The region-full case drains 2^15 cells of one queue at four per read round trip
+        watchdog_cycles = 400000;
         bring_up(8'h11);
         u_hbm.latency = 16;
 
