@@ -153,8 +153,10 @@ Flops and scan
 The queue state is about 75 bits a queue (fill offset, tail pointers and slot banks, three 15-bit HBM
 pointers, head pointers and valid bits, waiting requests), 4,800 flops for 64 queues. The datapath adds the
 skid, the rotator stages, the tail and head write buffers, the burst and return buffers and the response
-register, for about 9,000 to 10,500 flops in all. The microarchitecture note gives the count of the first
-synthesis.
+register. The first synthesis has 11,317 flops, above the 9,000 to 10,500 first estimated, mostly because of
+the three 14-bit HBM pointers of each queue. The microarchitecture note gives the count by unit. They fill 24
+chains of at most 500 flops to 94%, so a deeper write buffer, which would add about 1,100 flops, does not fit
+the scan plan.
 
 The 24 scan chains hold at most 500 flops each and are balanced within 10%. The APB flops (bridge and
 register file) have their own chain, filled up to the balance with ``clk_free`` flops, with a lockup latch
