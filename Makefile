@@ -8,10 +8,10 @@ include tb/bench.mk
 -include murphi/model.mk
 
 # SIGN-OFF OF THE SOURCES
-# The run that CI makes on every landing: the lock, design.json, the bench runs and the mutants.
+# The run that CI makes on every landing: the lock, design.json, the bench runs, the mutants and coverage.
 .PHONY: signoff-sources
 signoff-sources:
-	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/sources
+	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/sources
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
