@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 include flow/flow.mk
 include tb/bench.mk
--include murphi/model.mk
+include murphi/model.mk
 
 # SIGN-OFF OF THE SOURCES
 # The run that CI makes on every landing: the lock, design.json, the bench runs, the mutants and coverage.
