@@ -877,9 +877,15 @@ module wasat_voq_tb;
         while (request_offered)
             @(posedge clk_core);
         egress_mode = EGRESS_FIFO;
-        for (int q = 0; q < queue_count; q++)
-            for (int i = requested[q]; i < model.cells_complete(q); i++)
+        // Requests still queued by a case step count as made, so no cell is requested twice
+        for (int q = 0; q < queue_count; q++) begin
+            int queued = 0;
+            foreach (egress_fifo[i])
+                if (egress_fifo[i] == q)
+                    queued++;
+            for (int i = requested[q] + queued; i < model.cells_complete(q); i++)
                 egress_fifo.push_back(q);
+        end
         wait_requests_done(limit);
         egress_mode = EGRESS_IDLE;
     endtask
