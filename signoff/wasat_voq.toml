@@ -27,7 +27,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
-# MUTANTS
-[[mutants.keep]]
-module = "voq_clock_ctrl"
-reason = "the clock muxes, gates and clk_free buffer must keep the same zero-delay depth on all four branches; a mutant select on one branch delays its edge by a step and makes same-edge transfers between branches race in simulation"
