@@ -30,7 +30,7 @@ payload, write buffer data, burst and return buffer data, response data), which 
      - Decision register, drain requests, release pulse
    * - ``voq_spill``
      - ``gclk_mem``
-     - Burst buffer, burst queue, HBM write port
+     - Burst buffer, burst queue, queue of two beats at the HBM write port
    * - ``voq_refill``
      - ``gclk_mem``, ``hbm_rd_ready`` on ``clk_free``
      - Decision register, request queue, HBM read port, return buffer
@@ -76,8 +76,9 @@ A beat passes three registers before its bytes reach a write buffer.
 The copy in the fill-offset stage is taken from the queue state when the beat enters, or from the beat ahead
 when both are of one queue, so the loop from the fill offset back to itself is the 5-bit add and that 2:1 mux.
 The drain's release of tail slots is a pulse of one cycle after the edge that registers the drain request. The
-stage adds it to its copy of ``tail_rd`` when the queues match, outside the loop, and reads ``tail_rd`` and
-``region_full`` again in every cycle in which the beat waits.
+stage works out its space check, drop rule and live banks from its own copy for a release of none, one and two
+cells, and the comparison of the release's queue with its own only picks one of them, outside the loop. It
+reads ``tail_rd`` and ``region_full`` again in every cycle in which the beat waits.
 
 The stage decides one of four outcomes:
 
@@ -221,7 +222,9 @@ cycle. The drain gives the queue whose cell the fill-offset stage completed at t
 waiting misses. Its read then finds the merged cell still in the buffer, takes it without a bank cycle and
 cancels its write, which saves two accesses on every second cell. Without that turn the rate falls to 0.771.
 Two entries hold the slowest case 5% above 0.8 beats a cycle. Three would add 1,100 flops, which the scan plan
-cannot hold.
+cannot hold. The table was measured before the HBM write port got its queue of two beats. A beat cannot enter
+that queue at the edge at which one leaves it, so with the port ready half the time the two-entry row falls
+from 0.924 to 0.911 in the tail unit bench. The other rows were not measured again.
 
 Drain, spill and refill
 -----------------------
@@ -242,16 +245,18 @@ request itself. ``ext_alloc`` and ``region_full`` follow one cycle later, from t
 pointers muxed by its queue, so a queue that has just spilled sits out the next cycle of the spill rule.
 
 The burst buffer has four cell entries, shared by spills and moves, and a queue of two bursts for the HBM write
-port. A drained cell arrives at the ``gclk_mem`` edge after its read, and goes straight to a free port at that
-edge when it is the next beat due. A burst leaves as two beats with one address ``{HBM_BASE, queue, burst}``,
-and when its last beat is taken ``ext_wr`` moves and ``unread`` is set. A moved cell waits in its entry, with
-its queue and head slot, until the head cache takes it.
+port. Two beats queue in front of the port, and the port shows the older. A beat enters while that queue has
+room before the edge, not counting a beat taken at the edge, so ``hbm_wr_ready`` moves only the queue's head
+and count. A drained cell arrives at the ``gclk_mem`` edge after its read, and goes straight into the port
+queue at that edge when it is the next beat due. A burst leaves as two beats with one address
+``{HBM_BASE, queue, burst}``, and when its last beat is taken ``ext_wr`` moves and ``unread`` is set. A moved
+cell waits in its entry, with its queue and head slot, until the head cache takes it.
 
 The refill arbiter picks, in the same order of waiting misses first, a queue with ``ext_wr`` ahead of
 ``ext_rd``, at most two head slots used and fewer than two reads out, and sits it out for one cycle after its
-own read. At the edge of the pick ``head_res`` moves by two and ``reads_out`` by one. In the next cycle the
-address and the tag ``{queue, first slot}`` are formed from the pointers, and the request enters a queue of two
-in front of the port. The return buffer has three entries and takes beats straight from the port. Two entries would
+own read. At the edge of the pick ``head_res`` moves by two and ``reads_out`` by one, and the queue state keeps a
+one-hot copy of the grant. In the next cycle the address and the tag ``{queue, first slot}`` are formed from the
+pointers, which that copy selects, and the request enters a queue of two in front of the port. The return buffer has three entries and takes beats straight from the port. Two entries would
 be enough for the rate if every cell went to the head at once, and the third covers the cycle in which the
 dequeue reads the newest cell's head bank, which would otherwise stall the port. ``hbm_rd_ready`` is a
 ``clk_free`` flop that is high only while an entry will be free after the next edge, counting a capture at
@@ -376,11 +381,11 @@ Flops
    * - Unit
      - Flops
    * - ``voq_queue_state``
-     - 5,151
+     - 5,215
    * - ``voq_tail_cache``
      - 2,262
    * - ``voq_spill``
-     - 1,423
+     - 1,705
    * - ``voq_refill``
      - 934
    * - ``voq_ingress``
@@ -396,11 +401,11 @@ Flops
    * - ``voq_head_cache``
      - 7
    * - Total
-     - 11,317
+     - 11,663
 
 These are Yosys counts of the RTL before synthesis. About 390 flops are on ``clk_free`` and ``pclk_root``
 (the APB registers, the dequeue port and resolve stages, the ready flops, the status register and the enable
-copies), 3.4% of the total. The total is above the plan's estimate of 9,000 to 10,500, mainly in the three
+copies), 3.3% of the total. The total is above the plan's estimate of 9,000 to 10,500, mainly in the three
 14-bit HBM pointers per queue and the three-entry return buffer, and within the 24 chains of 500.
 
 Trial timing
@@ -411,8 +416,9 @@ with 30 ps of uncertainty and estimated wires, gave 75,300 cells (11,290 flops, 
 clock by about 245 ps. The worst paths are the drain and refill decisions (eligibility of all queues, the
 64-way round-robin and the per-queue state update in one cycle, which the hot queue's rate needs) and the
 write-buffer control from the merge source search to the entry enables. The port paths use a port input only
-for a handshake enable: ``deq_req_ready`` follows a flop copy of a request held at the port, and
-``hbm_rd_req_ready`` steers only the request register and its queue. SLVT cells are not yet used.
+for a handshake enable: ``deq_req_ready`` follows a flop copy of a request held at the port,
+``hbm_rd_req_ready`` steers only the request register and its queue, and ``hbm_wr_ready`` only the head of the
+write port's queue. SLVT cells are not yet used.
 
 Unit runs
 ---------

@@ -73,8 +73,11 @@ module voq_dequeue #(
     logic [1:0]        pop;
     logic [1:0]        remaining;
     logic [NUM_QUEUES-1:0] candidates;
-    logic [NUM_QUEUES-1:0] at_limit;           // 15 waiting or taken, counting the skid
-    logic [NUM_QUEUES-1:0] near_limit;         // one more taken request reaches 15
+    logic [3:0][NUM_QUEUES-1:0] at_least;      // at least 12, 13, 14 or 15 waiting
+    logic                  same_queue;
+    logic [1:0]            held_match;
+    logic                  held_at_limit;      // 15 waiting or taken, counting the skid
+    logic                  any_near_limit;     // one more taken request reaches 15
     logic                  presented_at_limit;
     logic                  held;                // the port holds the request of the last cycle
     logic [5:0]            held_queue;
@@ -114,7 +117,7 @@ module voq_dequeue #(
     // while it would be the 16th waiting request of its queue.
     always_comb begin
         for (int e = 0; e < 2; e++) begin
-            blocked[e] = waiting[entry_queue[e]] == 4'd15;
+            blocked[e] = at_least[3][entry_queue[e]];
         end
         fresh_index = ~entry_fresh[0];
         take_fresh = entry_valid[fresh_index] & entry_fresh[fresh_index] & ~blocked[fresh_index]
@@ -175,18 +178,23 @@ module voq_dequeue #(
     assign port_take = deq_req_valid & deq_req_ready;
 
     // The counts come from flops alone, so the port pins only steer the last
-    // selection.
+    // selection. The skid adds at most two requests to a queue, so the limits
+    // are threshold flags of waiting, picked by the skid's queues, in place
+    // of a sum for every queue.
     always_comb begin
         for (int q = 0; q < NUM_QUEUES; q++) begin
-            logic [5:0] pending;
-            pending = 6'(waiting[q]);
-            for (int e = 0; e < 2; e++) begin
-                pending = pending + 6'(entry_valid[e] && (entry_queue[e] == 6'(q)));
+            for (int k = 0; k < 4; k++) begin
+                at_least[k][q] = waiting[q] >= 4'(12 + k);
             end
-            at_limit[q] = pending >= 6'd15;
-            near_limit[q] = pending >= 6'd14;
         end
     end
+
+    assign same_queue = entry_valid[0] & entry_valid[1] & (entry_queue[0] == entry_queue[1]);
+
+    assign any_near_limit = (at_least[2] != '0)
+        | (entry_valid[0] & at_least[1][entry_queue[0]])
+        | (entry_valid[1] & at_least[1][entry_queue[1]])
+        | (same_queue & at_least[0][entry_queue[0]]);
 
     // A request that the port did not take at the last edge is still at the
     // port, so its queue is known from a flop. Otherwise the next request is
@@ -203,7 +211,16 @@ module voq_dequeue #(
         held_queue <= request_queue;
     end
 
-    assign presented_at_limit = held ? at_limit[held_queue] : (near_limit != '0);
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            held_match[e] = entry_valid[e] & (entry_queue[e] == held_queue);
+        end
+    end
+
+    assign held_at_limit = at_least[3][held_queue]
+        | (at_least[2][held_queue] & (held_match[0] | held_match[1]))
+        | (at_least[1][held_queue] & held_match[0] & held_match[1]);
+    assign presented_at_limit = held ? held_at_limit : any_near_limit;
 
     always_comb begin
         pop = '0;

@@ -113,14 +113,16 @@ module voq_ingress #(
     logic [7:0]        banks_next;
     logic [2:0]        load_tail_wr;
     logic [7:0]        load_banks;
-    logic [2:0]        release_count;
-    logic [2:0]        tail_rd_effective;
-    logic [2:0]        full_cells;
+    logic              release_match;
+    logic [1:0]        release_count;
+    logic [2:0]        stored_cells;
+    logic [2:0]        three_full;          // by release of 0, 1 or 2 cells
+    logic              tail_full;
     logic              space_stall;
     logic [1:0]        partial_slot;
     logic [1:0]        choice_slot;
     logic              choosing;
-    logic [3:0]        live_slots;
+    logic [2:0][3:0]   live_by_release;
     logic [3:0]        live_banks;
     logic [3:0]        candidates;
     logic [3:0]        chosen;
@@ -200,14 +202,23 @@ module voq_ingress #(
     assign fill_next = total[4:0];
 
     // The drain's release of this edge is not in the state that was read a
-    // cycle early, so it is added here, outside the fill-offset loop.
-    assign release_count = (drain_fire && (drain_fire_queue == stage_queue)) ? (drain_fire_spill ? 3'd2 : 3'd1) : 3'd0;
-    assign tail_rd_effective = stage_tail_rd + release_count;
-    assign full_cells = stage_tail_wr - tail_rd_effective;
+    // cycle early. The checks are worked out from the stage's flops for each
+    // release it can see, and the queue comparison only picks one at the end.
+    assign release_match = drain_fire & (drain_fire_queue == stage_queue);
+    assign release_count = release_match ? (drain_fire_spill ? 2'd2 : 2'd1) : 2'd0;
+    assign stored_cells = stage_tail_wr - stage_tail_rd;
 
-    assign drop = ~bad & stage_region_full & (full_cells == 3'd3);
+    always_comb begin
+        for (int r = 0; r < 3; r++) begin
+            three_full[r] = stored_cells == 3'(3 + r);
+        end
+    end
+
+    assign tail_full = release_match ? (drain_fire_spill ? three_full[2] : three_full[1]) : three_full[0];
+
+    assign drop = ~bad & stage_region_full & tail_full;
     assign storing = stage_valid & ~bad & ~drop;
-    assign space_stall = completes & (full_cells == 3'd3);
+    assign space_stall = completes & tail_full;
 
     // BANK CHOICE
     // A cell that starts at offset 0 or an overflow cell takes the least-loaded
@@ -217,22 +228,28 @@ module voq_ingress #(
     assign choice_slot = (stage_fill == 5'd0) ? partial_slot : partial_slot + 2'd1;
 
     always_comb begin
-        for (int s = 0; s < 4; s++) begin
-            live_slots[s] = ((2'(s) - tail_rd_effective[1:0]) < full_cells[1:0]) & (full_cells != 3'd0);
-        end
-        if (stage_fill != 5'd0) begin
-            live_slots[partial_slot] = 1'b1;
-        end
-    end
-
-    always_comb begin
-        live_banks = '0;
-        for (int s = 0; s < 4; s++) begin
-            if (live_slots[s]) begin
-                live_banks[stage_banks[2 * s +: 2]] = 1'b1;
+        for (int r = 0; r < 3; r++) begin
+            logic [1:0] tail_rd_after;
+            logic [2:0] full_after;
+            logic [3:0] live_slots;
+            tail_rd_after = stage_tail_rd[1:0] + 2'(r);
+            full_after = stored_cells - 3'(r);
+            for (int s = 0; s < 4; s++) begin
+                live_slots[s] = ((2'(s) - tail_rd_after) < full_after[1:0]) & (full_after != 3'd0);
+            end
+            if (stage_fill != 5'd0) begin
+                live_slots[partial_slot] = 1'b1;
+            end
+            live_by_release[r] = '0;
+            for (int s = 0; s < 4; s++) begin
+                if (live_slots[s]) begin
+                    live_by_release[r][stage_banks[2 * s +: 2]] = 1'b1;
+                end
             end
         end
     end
+
+    assign live_banks = live_by_release[release_count];
 
     assign candidates = ~live_banks & bank_space;
 

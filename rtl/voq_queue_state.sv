@@ -90,9 +90,12 @@ module voq_queue_state #(
     logic [13:0] spill_rd;
     logic [13:0] spill_alloc_next;
     logic        spill_full;
+    logic [NUM_QUEUES-1:0] read_select;    // read_event_queue, one-hot
     logic [13:0] read_rd_next;
     logic [13:0] read_alloc;
     logic [13:0] read_wr;
+    logic        read_spill_match;
+    logic        read_burst_match;
     logic        read_in_hbm;
     logic        read_unread;
     logic [13:0] burst_wr_next;
@@ -151,12 +154,34 @@ module voq_queue_state #(
     assign spill_alloc_next = spill_burst + 14'd1;
     assign spill_full = (spill_alloc_next - spill_rd) == REGION_LIMIT;
 
-    assign read_burst = ext_rd[read_event_queue];
+    // The read's pointers are selected by a one-hot copy of its queue, taken
+    // with the grant, which saves the decode of read_event_queue. An event of
+    // the same queue moves both sides of a comparison by one, so it picks the
+    // comparison with the old read pointer rather than adding to the pointer.
+    always_ff @(posedge gclk_mem) begin
+        if (refill_issue) begin
+            read_select <= refill_grant;
+        end
+    end
+
+    always_comb begin
+        read_burst = '0;
+        read_alloc = '0;
+        read_wr = '0;
+        for (int q = 0; q < NUM_QUEUES; q++) begin
+            if (read_select[q]) begin
+                read_burst = read_burst | ext_rd[q];
+                read_alloc = read_alloc | ext_alloc[q];
+                read_wr = read_wr | ext_wr[q];
+            end
+        end
+    end
+
     assign read_rd_next = read_burst + 14'd1;
-    assign read_alloc = ext_alloc[read_event_queue] + 14'(spill_event && (spill_event_queue == read_event_queue));
-    assign read_wr = ext_wr[read_event_queue] + 14'(burst_event && (burst_event_queue == read_event_queue));
-    assign read_in_hbm = read_alloc != read_rd_next;
-    assign read_unread = read_wr != read_rd_next;
+    assign read_spill_match = spill_event & (spill_event_queue == read_event_queue);
+    assign read_burst_match = burst_event & (burst_event_queue == read_event_queue);
+    assign read_in_hbm = read_spill_match ? (read_alloc != read_burst) : (read_alloc != read_rd_next);
+    assign read_unread = read_burst_match ? (read_wr != read_burst) : (read_wr != read_rd_next);
 
     assign burst_wr_next = ext_wr[burst_event_queue] + 14'd1;
 
@@ -173,7 +198,7 @@ module voq_queue_state #(
                 if (spill_event && (spill_event_queue == 6'(q))) begin
                     ext_alloc[q] <= spill_alloc_next;
                 end
-                if (read_event && (read_event_queue == 6'(q))) begin
+                if (read_event && read_select[q]) begin
                     ext_rd[q] <= read_rd_next;
                 end
                 if (burst_event && (burst_event_queue == 6'(q))) begin
@@ -182,13 +207,13 @@ module voq_queue_state #(
 
                 if (drain_issue && drain_spill && drain_grant[q]) begin
                     in_hbm[q] <= 1'b1;
-                end else if (read_event && (read_event_queue == 6'(q))) begin
+                end else if (read_event && read_select[q]) begin
                     in_hbm[q] <= read_in_hbm;
                 end
 
                 if (burst_event && (burst_event_queue == 6'(q))) begin
                     unread[q] <= 1'b1;
-                end else if (read_event && (read_event_queue == 6'(q))) begin
+                end else if (read_event && read_select[q]) begin
                     unread[q] <= read_unread;
                 end
 

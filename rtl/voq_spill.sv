@@ -83,10 +83,17 @@ module voq_spill #(
     logic                             burst_push;
     logic                             burst_pop;
 
-    // PORT
+    // PORT QUEUE
+    logic [1:0][255:0] port_data;
+    logic [1:0][27:0]  port_addr;
+    logic [1:0]        port_last;
+    logic              port_head;          // entry on the port
+    logic [1:0]        port_count;
+    logic [1:0]        port_count_next;
+    logic              port_tail;
+    logic              port_take;
+    logic              port_room;
     logic              port_beat;          // 1 while the second beat is due
-    logic [5:0]        port_queue;
-    logic              port_free;
     logic              load_first;
     logic              load_second;
     logic [CELL_BITS-1:0] load_entry;
@@ -141,14 +148,16 @@ module voq_spill #(
     // ENTRY STATES
     // A moved cell is freed at the edge at which the head cache takes it, or
     // later if this region was stopped at that edge.
-    // A cell captured at this edge goes straight to a free port, which saves
-    // the cycle that would otherwise hold the third burst back.
-    assign port_free = ~hbm_wr_valid | hbm_wr_ready;
+    // A cell captured at this edge goes straight to the port queue, which
+    // saves the cycle that would otherwise hold the third burst back.
+    // The port queue takes a beat only while it has room before this edge, so
+    // hbm_wr_ready steers nothing but the queue's head and count.
+    assign port_room = port_count != 2'd2;
     assign load_entry = port_beat ? burst_second[burst_head] : burst_first[burst_head];
     assign load_bypass = cell_capture[load_entry];
     assign load_ready = (burst_count != '0) & ((cell_state[load_entry] == CELL_READY) | load_bypass);
-    assign load_first = port_free & ~port_beat & load_ready;
-    assign load_second = port_free & port_beat & load_ready;
+    assign load_first = port_room & ~port_beat & load_ready;
+    assign load_second = port_room & port_beat & load_ready;
     assign load_data = load_bypass ? capture_data[capture_bank[load_entry]] : cell_data[load_entry];
 
     always_comb begin
@@ -226,39 +235,57 @@ module voq_spill #(
     end
 
     // HBM WRITE PORT
+    // Two beats queue in front of the port. Both beats of a burst carry the
+    // address of the first, copied from the entry behind.
+    assign port_take = hbm_wr_valid & hbm_wr_ready;
+    assign port_tail = port_head ^ (port_count == 2'd1);
+    assign port_count_next = port_count + 2'(load_first | load_second) - 2'(port_take);
+
     always_ff @(posedge gclk_mem) begin
         if (core_reset) begin
             hbm_wr_valid <= 1'b0;
+            port_head <= 1'b0;
+            port_count <= '0;
             port_beat <= 1'b0;
+            port_last <= '0;
             burst_event <= 1'b0;
         end else begin
-            burst_event <= hbm_wr_valid & hbm_wr_last & hbm_wr_ready;
+            burst_event <= port_take & hbm_wr_last;
+            port_count <= port_count_next;
+            hbm_wr_valid <= port_count_next != 2'd0;
+            if (port_take) begin
+                port_head <= ~port_head;
+            end
             if (load_first) begin
-                hbm_wr_valid <= 1'b1;
                 port_beat <= 1'b1;
             end else if (load_second) begin
-                hbm_wr_valid <= 1'b1;
                 port_beat <= 1'b0;
-            end else if (port_free) begin
-                hbm_wr_valid <= 1'b0;
+            end
+            if (load_first || load_second) begin
+                port_last[port_tail] <= load_second;
             end
         end
     end
 
     always_ff @(posedge gclk_mem) begin
         if (load_first) begin
-            hbm_wr_addr <= {hbm_base, burst_queue[burst_head], burst_number[burst_head]};
-            port_queue <= burst_queue[burst_head];
+            port_addr[port_tail] <= {hbm_base, burst_queue[burst_head], burst_number[burst_head]};
+        end
+        if (load_second) begin
+            port_addr[port_tail] <= port_addr[~port_tail];
         end
         if (load_first || load_second) begin
-            hbm_wr_data <= load_data;
-            hbm_wr_last <= load_second;
+            port_data[port_tail] <= load_data;
         end
-        if (hbm_wr_valid && hbm_wr_last && hbm_wr_ready) begin
-            burst_event_queue <= port_queue;
+        if (port_take && hbm_wr_last) begin
+            burst_event_queue <= hbm_wr_addr[19:14];
         end
     end
 
-    assign busy = (cell_state != '0) | (burst_count != '0) | hbm_wr_valid | burst_event;
+    assign hbm_wr_addr = port_addr[port_head];
+    assign hbm_wr_data = port_data[port_head];
+    assign hbm_wr_last = port_last[port_head];
+
+    assign busy = (cell_state != '0) | (burst_count != '0) | (port_count != '0) | burst_event;
 
 endmodule
