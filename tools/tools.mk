@@ -7,6 +7,16 @@ OPENROAD_EXE ?= $(shell command -v laypnr)
 SIMULATOR ?= poppy sim
 EQUIVALENCE_EXE ?= eqcheck
 
+# SIMULATION
+# $(call run_netlist_simulation,TOP,FILELIST,LOG,PLUSARGS) compiles and runs a netlist bench in four states,
+# with the cells' specify blocks off, and returns the simulator's exit status (1 on $error or $fatal).
+SIMULATION_THREADS ?= 2
+
+define run_netlist_simulation
+$(SIMULATOR) -f $(2) --top $(1) -nospecify --timescale 1ns/1ps --seed 1 \
+	--threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) $(4) > $(3) 2>&1
+endef
+
 # SYNTHESIS
 # tools/synth.tcl reads the slow corner of the kit and the SDC of functional mode.
 SYNTH_NETLIST_FILES = $(BUILD)/synth.v
