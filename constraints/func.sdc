@@ -67,17 +67,13 @@ set_output_delay -max 4000 {*}$apb $apb_out
 set_output_delay -min 0 {*}$apb $apb_out
 
 # SCAN PORTS, NORTH EDGE
-# Chains run through both clock domains, so each scan port is timed against both at 40% of the period.
+# Timed against clk_core at 40% of its period. The APB chain's pclk end is then a crossing, bounded below.
 set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 set_input_delay -max [expr {0.4 * 941}] {*}$core $scan_in
 set_input_delay -min 0 {*}$core $scan_in
-set_input_delay -max [expr {0.4 * 10000}] -add_delay {*}$apb $scan_in
-set_input_delay -min 0 -add_delay {*}$apb $scan_in
 set_output_delay -max [expr {0.4 * 941}] {*}$core $scan_out
 set_output_delay -min 0 {*}$core $scan_out
-set_output_delay -max [expr {0.4 * 10000}] -add_delay {*}$apb $scan_out
-set_output_delay -min 0 -add_delay {*}$apb $scan_out
 
 # RESETS
 # Both resets are asserted asynchronously and released through a synchronizer on their own clock.

@@ -25,6 +25,10 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
+# RESETS
+# Both resets are held inactive through a shift, so their hold and removal are not timed in this mode.
+set_false_path -hold -from [get_ports {core_rst_n presetn}]
+
 # EVERY PORT
 # Port budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
