@@ -4,8 +4,12 @@ export PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export HOOKS_DIR = $(PROJECT_DIR)/flow
 
 # LIBRARIES
-# The slow corner in three flavours; the first gives the taps, ties and fill.
+# The slow corner in three flavours; the first gives the taps, ties and fill. Repairs see the fast
+# corner too, for hold.
 export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -27,6 +31,9 @@ export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(HOOKS_DIR)/fastroute.tcl
+export ROUTING_ADJUSTMENT = 0.25
+export M6_ROUTING_ADJUSTMENT = 0
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(HOOKS_DIR)/macros.tcl
@@ -37,6 +44,8 @@ export TAP_DISTANCE = 25
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export CHANNEL_MOUTH_DEPTH = 10
+export PIN_EDGE_DEPTH = 6
+export PIN_EDGE_DENSITY = 30
 
 # POWER GRID
 export PDN_TCL = $(HOOKS_DIR)/pdn.tcl
@@ -51,3 +60,31 @@ export POST_PDN_TCL = $(HOOKS_DIR)/clock_cells.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Scan chains are stitched by location after the first global placement, ahead of repair_design.
+export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# The trunk from the clock mux to the four taps is built and matched by clock_trunk.tcl, the leaf trees
+# by the tree builder below the taps, and clock_leaves.tcl hangs the SRAMs and evens out the regions.
+# Every clock cell is SLVT, to keep insertion under the cap.
+export CLOCK_FLAVOUR = SL
+export PRE_CTS_TCL = $(HOOKS_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(HOOKS_DIR)/post_cts.tcl
+export TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export TRUNK_SIZES = $(foreach size,4 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export TRUNK_MATCH = 2
+export CTS_BUFFERS = $(foreach size,4 6f 8 12f,BUFx$(size)_ASAP7_75t_SL)
+export CTS_MAX_SKEW = 25
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
+export SRAM_CLOCK_LEAD = 3
+export SRAM_CLOCK_PAD = BUFx2_ASAP7_75t_SL
+export CLOCK_PAD_CELLS = $(foreach size,2 3 4 5 6f,BUFx$(size)_ASAP7_75t_SL)
+export CLOCK_REGION_MATCH = 4
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+# The global router gets more rounds than the flow's 30 to clear the last edges at the SRAM pin edges.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose

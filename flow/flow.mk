@@ -39,7 +39,11 @@ endef
 
 FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/clock_cells.tcl constraints/func.sdc)
-PLACE_INPUTS = $(PROJECT_ROOT)/flow/config.mk
+PLACE_INPUTS = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/scan_stitch.tcl
+CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl \
+	flow/post_cts.tcl constraints/func.sdc)
+ROUTE_INPUTS = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/fastroute.tcl
+FINISH_INPUTS = $(PROJECT_ROOT)/flow/config.mk
 
 .PHONY: FORCE
 FORCE:
@@ -52,6 +56,15 @@ $(STAMPS)/floorplan.sum: $(BUILD)/synth.v FORCE
 
 $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$@,$(RESULTS)/2_floorplan.odb $(PLACE_INPUTS),$(DONT_USE_CELLS))
+
+$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$@,$(RESULTS)/3_place.odb $(CTS_INPUTS),$(DONT_USE_CELLS))
+
+$(STAMPS)/route.sum: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$@,$(RESULTS)/4_cts.odb $(ROUTE_INPUTS),$(DONT_USE_CELLS))
+
+$(STAMPS)/finish.sum: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,$(RESULTS)/5_route.odb $(FINISH_INPUTS),$(DONT_USE_CELLS))
 
 # SYNTHESIS
 .PHONY: synth
@@ -83,6 +96,39 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	@mkdir -p $(BUILD)/logs
 	$(ORFS) do-place > $(BUILD)/logs/place.log 2>&1 || (tail -30 $(BUILD)/logs/place.log; exit 1)
 	@grep -h "GPL-1019\|Design area" $(BUILD)/logs/place.log | tail -2
+
+# CLOCK TREE
+# Trunk, leaf trees, SRAM clock pins and region padding, then repair against the propagated clocks.
+.PHONY: cts
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	@mkdir -p $(BUILD)/logs
+	$(ORFS) do-cts > $(BUILD)/logs/cts.log 2>&1 || (tail -30 $(BUILD)/logs/cts.log; exit 1)
+	@grep -h "^Trunk match\|^Clock: \|^tns\|^worst slack" $(BUILD)/logs/cts.log
+
+# ROUTING
+# Global route with repair, detailed route and fill cells.
+.PHONY: route
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	@mkdir -p $(BUILD)/logs
+	$(ORFS) do-route > $(BUILD)/logs/route.log 2>&1 || (tail -30 $(BUILD)/logs/route.log; exit 1)
+	@grep -h "GRT-0096\|overflow\|DRT-0199\|violations" $(BUILD)/logs/route.log | tail -6
+
+# FINAL VIEWS
+# The final report, the merged GDS, and the views that sign-off reads, under the build folder.
+.PHONY: finish
+finish: $(BUILD)/final.def
+
+$(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v &: $(STAMPS)/finish.sum
+	@mkdir -p $(BUILD)/logs
+	$(ORFS) do-finish > $(BUILD)/logs/finish.log 2>&1 || (tail -30 $(BUILD)/logs/finish.log; exit 1)
+	$(ORFS) do-gds > $(BUILD)/logs/gds.log 2>&1 || (tail -30 $(BUILD)/logs/gds.log; exit 1)
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 
 # PLACED TIMING
 # At the slow corner with ideal clocks and the functional SDC; worst paths go to the reports folder.
@@ -145,9 +191,18 @@ check-floorplan-selftest: $(BUILD)/placed.def
 early: $(BUILD)/placed.def
 	cd $(PROJECT_ROOT) && signoff run signoff/$(DESIGN).toml --early $<
 
-# PICTURE
-.PHONY: picture
-picture: $(BUILD)/placed.def
-	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$(BUILD)/placed.png PLATFORM_DIR=$(PLATFORM_DIR) \
+# PICTURES
+# The routed layout (density of the placed cells, SRAMs and pins) and the congestion map of a global route
+# of the routed design, both at 900 pixels wide.
+.PHONY: picture congestion-map
+picture: $(BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$(BUILD)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(IMAGE_EXE) -exit -no_init $(PROJECT_ROOT)/flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	@ls -l $(BUILD)/placed.png
+	@ls -l $(BUILD)/layout.png
+
+congestion-map: $(BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$< PICTURE=$(BUILD)/congestion.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	FASTROUTE_TCL=$(PROJECT_ROOT)/flow/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	MIN_CLK_ROUTING_LAYER=M2 ROUTING_ADJUSTMENT=0.25 M6_ROUTING_ADJUSTMENT=0 \
+	$(IMAGE_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/congestion.tcl > $(BUILD)/logs/congestion.log 2>&1
+	@ls -l $(BUILD)/congestion.png
