@@ -4,6 +4,9 @@ DESIGN := wasat_voq
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 include flow/flow.mk
+include scripts/scan.mk
+include scripts/targets.mk
+include scripts/clock.mk
 include tb/bench.mk
 include murphi/model.mk
 
@@ -12,6 +15,20 @@ include murphi/model.mk
 .PHONY: signoff-sources
 signoff-sources:
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/sources
+
+# FULL SIGN-OFF
+# From the sources to GDS, then the sign-off command and the project's own checks of the targets that it
+# does not measure. Every part runs, and the target fails if any of them fails.
+OWN_CHECKS = check-targets clock-report scan-shift four-state
+
+.PHONY: signoff
+signoff: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
+	@status=0; \
+	(cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG)) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
