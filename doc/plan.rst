@@ -251,7 +251,7 @@ at leaf latency. The gate's clock runs ahead of that flop, so each enable is com
 registered summaries. No enable path has a timing exception. Reset forces every gate open, and in shift mode
 ``scan_en`` opens every gate through its test enable. At least 90% of flops sit behind a regional gate.
 
-Latency plan at SS (to be fixed at RTL freeze from the routed trunk):
+Latency budget at SS, as first planned (the trunk plan fixed at RTL freeze is below):
 
 .. list-table::
    :header-rows: 1
@@ -284,6 +284,48 @@ Skew split across ``clk_core``, SRAM pins included, against 80 ps:
      - 15
    * - Margin for corners and derates
      - 20
+
+Trunk plan
+~~~~~~~~~~
+
+The trunk runs from the clock mux at the north pin down the trunk channel to a junction level with the
+``gclk_in`` and ``gclk_out`` gates, where one buffer for each tap drives its branch, on M6 and M7 at double
+width and spacing. All clock cells are SLVT. The SRAMs of each region hang on a branch of their own from their
+region's gate, delayed to stand a few picoseconds ahead of the region's registers, and the shallower trees,
+the APB tree among them, are padded to the deepest. The gate latencies below are the late clock arrivals at
+each tap's output (``GCLK`` of a gate, ``Y`` of the matched buffer), counted from the ``clk_core`` pin with the
+derates of the functional SDC. They are taken from the routed database at RTL freeze, and the clock report
+holds each gate to within 20 ps of its figure at its corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - SS (ps)
+     - FF (ps)
+   * - ``gclk_in``
+     - 133
+     - 86
+   * - ``gclk_mem``
+     - 125
+     - 81
+   * - ``gclk_out``
+     - 125
+     - 83
+   * - ``clk_free``
+     - 115
+     - 75
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2cbc43e. An RTL change after it needs a reason from a report, a review or a
+failing test, named in its commit. The routed design of that RTL (run route-5) has 12,149 um2 of standard cells
+with 4,759 taps and the SRAMs' 12,449 um2, on a core of 264.3 x 176.3 um (46,604 um2, die 270.8 x 180.6 um),
+which is 52.8% utilization. For 54% the core would be 46,604 x 0.528 / 0.54 = 45,570 um2, or 261.4 x 174.3 um
+at 3:2. We keep the core that the floorplan script derives from the synthesized area, because 52.8% lies within
+the two points that the target check allows and the 1.2 points in hand go to the hold buffers and ECOs still
+to come. The utilization check holds the routed design to 54% within plus or minus 2 points.
 
 Resets
 ------

@@ -192,8 +192,8 @@ early: $(BUILD)/placed.def
 	cd $(PROJECT_ROOT) && signoff run signoff/$(DESIGN).toml --early $<
 
 # PICTURES
-# The routed layout (density of the placed cells, SRAMs and pins) and the congestion map of a global route
-# of the routed design, both at 900 pixels wide.
+# The routed layout (density of the placed cells, SRAMs and pins) at 900 pixels wide, and the map of the
+# gcell edges that the final global route left over capacity.
 .PHONY: picture congestion-map
 picture: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$(BUILD)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -201,8 +201,5 @@ picture: $(BUILD)/final.def
 	@ls -l $(BUILD)/layout.png
 
 congestion-map: $(BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen ROUTED_DEF=$< PICTURE=$(BUILD)/congestion.png PLATFORM_DIR=$(PLATFORM_DIR) \
-	FASTROUTE_TCL=$(PROJECT_ROOT)/flow/fastroute.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-	MIN_CLK_ROUTING_LAYER=M2 ROUTING_ADJUSTMENT=0.25 M6_ROUTING_ADJUSTMENT=0 \
-	$(IMAGE_EXE) -exit -no_init -threads $(NUM_CORES) $(PROJECT_ROOT)/flow/congestion.tcl > $(BUILD)/logs/congestion.log 2>&1
-	@ls -l $(BUILD)/congestion.png
+	$(PYTHON) $(PROJECT_ROOT)/flow/congestion_map.py $< $(BUILD)/orfs/reports/asap7/$(DESIGN)/base/congestion.rpt \
+		$(BUILD)/congestion.png

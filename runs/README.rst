@@ -71,3 +71,48 @@ SRAMs add 12,449 um2. A dash is a figure that the stage does not produce yet.
 
 .. _Placement: placement.rst
 .. _Mutants: mutants.rst
+
+First full pass (RTL 2cbc43e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - route-1
+     - global route stopped: no access to 4,168 SRAM pins off the M4 tracks
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - route-2 to route-4
+     - detailed route; pin-edge strips, M6 reserve, scan stitched
+     - +28.8 (flow)
+     - -
+     - 323, 198, 5 to 1 edges
+     - 0
+     - -
+   * - signoff-1
+     - full sign-off of the first GDS
+     - +44.5 func
+     - -79 shift
+     - 1 edge
+     - 0
+     - 12,076
+   * - route-5, signoff-2
+     - GDS, full sign-off in both modes
+     - +56.7 func
+     - -42 shift, func met
+     - 2 edges
+     - 0
+     - 12,010
+
+The record of these runs is `First full pass`_.
+
+.. _First full pass: first_pass.rst
