@@ -43,9 +43,13 @@ if {[regexp {(\d+) unconstrained endpoint} $setup_text -> count]} {
 }
 
 # MACROS
-# Each SRAM is placed and fixed, inside the core, on the site grid, and clear of the others.
+# Each SRAM is placed and fixed, inside the core, clear of the others, on the site grid across the rows and,
+# up the rows, where its pins (M4 shapes on one edge) lie on M4 tracks, as the floorplan puts it.
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
+set track_ys [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY]
+set track_pitch [expr {[lindex $track_ys 1] - [lindex $track_ys 0]}]
+set track_offset [expr {[lindex $track_ys 0] % $track_pitch}]
 set srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -59,8 +63,13 @@ foreach inst [$block getInsts] {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         fail "SRAM $name lies outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+    if {([$box xMin] - [$core xMin]) % [$site getWidth]} {
         fail "SRAM $name is off the site grid"
+    }
+    set pin_box [lindex [[lindex [[lindex [[$inst getMaster] getMTerms] 0] getMPins] 0] getGeometry] 0]
+    set pin_y [expr {[$box yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {($pin_y - $track_offset) % $track_pitch} {
+        fail "SRAM $name has its pins off the M4 tracks"
     }
     foreach other $srams {
         lassign $other other_name other_box

@@ -155,6 +155,20 @@ ci-place: $(RESULTS)/3_place.odb
 		if [ $$status -ne 0 ]; then exit 1; fi; \
 	done
 
+# A copy with the first tail bank half an M4 track off must fail with that bank named.
+.PHONY: ci-place-selftest
+ci-place-selftest: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/logs
+	@PLACED_DB=$< BROKEN_DB=$(BUILD)/broken_place.odb $(LAYOUT) $(PROJECT_ROOT)/flow/ci_place_broken.tcl \
+		> $(BUILD)/logs/ci_place_broken.log 2>&1 || { tail -5 $(BUILD)/logs/ci_place_broken.log; exit 1; }
+	@MODE=func SDC=$(PROJECT_ROOT)/constraints/func.sdc PLACED_DB=$(BUILD)/broken_place.odb LOGS=$(BUILD)/logs \
+		LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT) $(PROJECT_ROOT)/flow/ci_place.tcl > $(BUILD)/logs/ci_place_selftest.log 2>&1; \
+		status=$$?; grep "^CI" $(BUILD)/logs/ci_place_selftest.log; \
+		if [ $$status -eq 0 ] || ! grep -q "u_tail_bank0.u_sram has its pins off the M4 tracks" $(BUILD)/logs/ci_place_selftest.log; then \
+			echo "ci_place.tcl passed a bank off the M4 tracks"; exit 1; fi; \
+		echo "ci_place.tcl failed the broken copy"
+
 # PLACED VIEWS
 # DEF for the checks and the picture, and the netlist with and without the scan outputs.
 $(BUILD)/placed.def $(BUILD)/placed.v $(BUILD)/placed_functional.v &: $(RESULTS)/3_place.odb

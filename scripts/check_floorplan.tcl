@@ -50,6 +50,7 @@ set cell_area 0.0
 set macro_area 0.0
 set flops 0
 set plain {}
+set lockups {}
 set srams {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -61,7 +62,10 @@ foreach inst [$block getInsts] {
     } elseif {![regexp {^(FILLER|DECAP)} $name]} {
         set cell_area [expr {$cell_area + $area}]
     }
-    if {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
+    if {[regexp {^DLL} $name] && [string match scan_lockup_latch* [$inst getName]]} {
+        # The lockup latch that the scan stitching puts between the APB flops and the core flops of a chain.
+        lappend lockups [$inst getName]
+    } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $name]} {
         incr flops
         if {![string match SDF* $name]} {
             lappend plain [$inst getName]
@@ -182,6 +186,9 @@ foreach name $plain {
     } else {
         lappend strays $name
     }
+}
+foreach name $lockups {
+    puts "NOTE lockup latch of a scan chain: $name"
 }
 check [expr {![llength $strays]}] "[expr {$flops - [llength $plain]}] of $flops flops are scan flops, [llength $plain] left out by SCAN_EXCLUDE ($excluded)[expr {[llength $strays] ? ", unlisted: [lrange $strays 0 9]" : ""}]"
 
