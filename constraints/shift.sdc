@@ -25,10 +25,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
-# RESETS
-# Both resets are held inactive through a shift, so their hold and removal are not timed in this mode.
-set_false_path -hold -from [get_ports {core_rst_n presetn}]
-
 # EVERY PORT
 # Port budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
@@ -38,3 +34,11 @@ set_input_delay -max $budget {*}$shift [all_inputs -no_clocks]
 set_input_delay -min 0 {*}$shift [all_inputs -no_clocks]
 set_output_delay -max $budget {*}$shift [all_outputs]
 set_output_delay -min 0 {*}$shift [all_outputs]
+
+# RESETS
+# Both resets are held inactive through a shift, so their hold and removal are not timed in this mode.
+# Asynchronous inputs: the same bound as in the functional mode holds the wire to the first
+# synchronizer stage within one core period, since the wires do not change with the mode.
+set_input_delay 0 {*}$shift [get_ports {core_rst_n presetn}]
+set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
+set_false_path -hold -from [get_ports {core_rst_n presetn}]

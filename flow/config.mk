@@ -82,6 +82,9 @@ export CLOCK_PAD_CELLS = $(foreach size,2 3 4 5 6f,BUFx$(size)_ASAP7_75t_SL)
 export CLOCK_REGION_MATCH = 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+# Taken off the shift mode's early input delays while the tree's step repairs hold in both modes.
+export SHIFT_HOLD_GUARD = 20
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 5
 

@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flo
 	flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/clock_cells.tcl constraints/func.sdc)
 PLACE_INPUTS = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl \
-	flow/post_cts.tcl constraints/func.sdc)
+	flow/post_cts.tcl constraints/func.sdc constraints/shift.sdc)
 ROUTE_INPUTS = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/fastroute.tcl
 FINISH_INPUTS = $(PROJECT_ROOT)/flow/config.mk
 
@@ -105,7 +105,7 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	@mkdir -p $(BUILD)/logs
 	$(ORFS) do-cts > $(BUILD)/logs/cts.log 2>&1 || (tail -30 $(BUILD)/logs/cts.log; exit 1)
-	@grep -h "^Trunk match\|^Clock: \|^tns\|^worst slack" $(BUILD)/logs/cts.log
+	@grep -h "^Trunk match\|^Clock: \|^Repaired: " $(BUILD)/logs/cts.log
 
 # ROUTING
 # Global route with repair, detailed route and fill cells.

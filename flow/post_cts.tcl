@@ -3,12 +3,38 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 # REPAIR AGAINST THE TREE
 # Port budgets count from the mean arrival at the registers, so the constraints are read again now that
 # the tree stands, and setup and hold are repaired against the propagated clocks.
+# The first named mode takes over the constraints read so far and drops them, so func is named first.
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(FUNCTIONAL_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# SCAN SHIFT HOLD
+# In shift every flop runs on scan_clk and the port budgets count from the mean arrival of all registers,
+# while the APB tree is padded to the deepest region's latency: scan_in of the APB chain and the APB
+# inputs then reach the APB flops early. Sign-off times the shift mode apart from func, so the shift
+# constraints are loaded as a second mode at each corner and hold is repaired over both modes at once.
+# SHIFT_HOLD_GUARD lowers the shift mode's early input delays here only, for the wires still to come
+# (placement estimates read the worst of these paths 14 ps better than the routed design).
+set_mode shift
+foreach corner $::env(CORNERS) {
+    define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_input_delay -min [expr {-$::env(SHIFT_HOLD_GUARD)}] {*}[at_mean_arrival scan_clk] [all_inputs -no_clocks]
+estimate_parasitics -placement
+report_checks -path_delay min -scenes [lmap corner $::env(CORNERS) { string cat shift_ $corner }] -format end -group_path_count 5
+repair_timing_helper -hold
+detailed_placement
+report_checks -path_delay min -scenes [lmap corner $::env(CORNERS) { string cat shift_ $corner }] -format end -group_path_count 5
+
+# The later stages and the written constraints are those of func.
+# report_worst_slack and report_tns span both modes, so each func scene is reported by itself.
+set_mode func
 check_placement -verbose
-report_tns
-report_worst_slack -max
-report_worst_slack -min
+foreach corner $::env(CORNERS) {
+    puts "Repaired: func $corner"
+    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1
+}
