@@ -34,6 +34,8 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(HOOKS_DIR)/fastroute.tcl
 export ROUTING_ADJUSTMENT = 0.25
 export M6_ROUTING_ADJUSTMENT = 0
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/pre_global_route.tcl
+export M5_GLOBAL_ROUTE_ADJUSTMENT = 0.15
 
 # MACROS
 export MACRO_PLACEMENT_TCL = $(HOOKS_DIR)/macros.tcl
