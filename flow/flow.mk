@@ -217,3 +217,21 @@ picture: $(BUILD)/final.def
 congestion-map: $(BUILD)/final.def
 	$(PYTHON) $(PROJECT_ROOT)/flow/congestion_map.py $< $(BUILD)/orfs/reports/asap7/$(DESIGN)/base/congestion.rpt \
 		$(BUILD)/congestion.png
+
+# ECO
+# The last setup and hold misses of both modes, mended on the routed database with the parasitics of a
+# sign-off run (ECO_PARASITICS), into $(BUILD)/eco/. Sign-off reads the result from there only when its
+# configuration names it.
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+ECO_PARASITICS ?= $(PROJECT_ROOT)/build/signoff/$(DESIGN)/parasitics
+ECO_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+.PHONY: eco
+eco: $(RESULTS)/6_final.odb
+	@mkdir -p $(BUILD)/eco $(BUILD)/logs
+	ECO_START=$< ECO_OUT=$(BUILD)/eco ECO_PARASITICS=$(ECO_PARASITICS) ECO_SPEF_SLOW=SS.spef ECO_SPEF_FAST=FF.spef \
+		ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3 SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+		FUNCTIONAL_SDC=$(PROJECT_ROOT)/constraints/func.sdc SHIFT_SDC=$(PROJECT_ROOT)/constraints/shift.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS='$(DONT_USE_CELLS)' FILL_CELLS='$(ECO_FILL_CELLS)' \
+		$(LAYOUT) $(PROJECT_ROOT)/flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -30 $(BUILD)/logs/eco.log; exit 1)
+	@grep -h "^ECO" $(BUILD)/logs/eco.log
