@@ -1,4 +1,10 @@
-"""Congestion map of a global route: the die, the SRAMs and every gcell edge over capacity, as a PNG."""
+"""Congestion map of the final global route: the die, the SRAMs, and the gcell edges that the router's last
+congestion report lists, red where the usage is over the capacity and orange where it is at the capacity.
+
+Arguments: the routed DEF, the route log, the clock tree's database (the route stage's input) and the PNG to
+write. The router writes a report only where an edge is at or over capacity, so a missing report means no
+such edge; the route log must show that the global route ran, and a report older than the route stage's
+input was left by an earlier run, so either stops the map."""
 
 import re
 import struct
@@ -40,9 +46,24 @@ def write_png(path, width, height, pixels):
         png.write(chunk(b"IDAT", zlib.compress(rows, 9)))
         png.write(chunk(b"IEND", b""))
 
-def main(def_path, report_path, png_path):
+def final_report(log_path, start_path):
+    """The report of the last global route that the log names, or None when the router wrote none."""
+    import os
+    log = open(log_path).read()
+    if "Final congestion report" not in log:
+        raise SystemExit(f"{log_path} shows no global route: no map")
+    named = re.findall(r"-congestion_report_file (\S+)", log)
+    written = [path for path in named if os.path.exists(path)]
+    stale = [path for path in written if os.path.getmtime(path) < os.path.getmtime(start_path)]
+    if stale:
+        raise SystemExit(f"congestion reports older than {start_path}, left by an earlier run: {stale}")
+    return written[-1] if written else None
+
+def main(def_path, log_path, start_path, png_path):
     die, srams = read_def(def_path)
-    overflow = read_overflow(report_path)
+    report_path = final_report(log_path, start_path)
+    edges = read_overflow(report_path) if report_path else []
+    over = [edge for edge in edges if edge[1] > edge[0]]
     scale = 3
     width = int((die[2] - die[0]) * scale) + 1
     height = int((die[3] - die[1]) * scale) + 1
@@ -60,12 +81,15 @@ def main(def_path, report_path, png_path):
     box(*die, (0, 0, 0), False)
     for x, y in srams:
         box(x, y, x + 33.25, y + 46.8, (120, 120, 200), True)
-    # Each overflowing edge is drawn 6 um wide, so that one gcell shows at this scale.
-    for capacity, usage, x0, y0, x1, y1 in overflow:
+    # Each edge is drawn 6 um wide, so that one gcell shows at this scale.
+    for capacity, usage, x0, y0, x1, y1 in edges:
         middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
-        box(middle_x - 3, middle_y - 3, middle_x + 3, middle_y + 3, (220, 0, 0), True)
+        colour = (220, 0, 0) if usage > capacity else (240, 150, 0)
+        box(middle_x - 3, middle_y - 3, middle_x + 3, middle_y + 3, colour, True)
     write_png(png_path, width, height, pixels)
-    print(f"Congestion map: {len(overflow)} gcell edges over capacity, {len(srams)} SRAMs, {png_path}")
+    source = report_path or "no report written"
+    print(f"Congestion map: {len(over)} gcell edges over capacity, {len(edges) - len(over)} at capacity, "
+          f"{len(srams)} SRAMs ({source}), {png_path}")
 
 if __name__ == "__main__":
-    main(*sys.argv[1:4])
+    main(*sys.argv[1:5])

@@ -114,6 +114,7 @@ route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	@mkdir -p $(BUILD)/logs
+	rm -f $(BUILD)/orfs/reports/asap7/$(DESIGN)/base/congestion*.rpt
 	$(ORFS) do-route > $(BUILD)/logs/route.log 2>&1 || (tail -30 $(BUILD)/logs/route.log; exit 1)
 	@grep -h "GRT-0096\|overflow\|DRT-0199\|violations" $(BUILD)/logs/route.log | tail -6
 
@@ -206,16 +207,18 @@ early: $(BUILD)/placed.def
 	cd $(PROJECT_ROOT) && signoff run signoff/$(DESIGN).toml --early $<
 
 # PICTURES
-# The routed layout (density of the placed cells, SRAMs and pins) at 900 pixels wide, and the map of the
-# gcell edges that the final global route left over capacity.
+# The routed layout (density of the placed cells, SRAMs and pins) at 900 pixels wide and a 600-pixel copy
+# with a 128-colour palette for the README, and the map of the
+# gcell edges that the final global route left at or over capacity.
 .PHONY: picture congestion-map
 picture: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen PLACED_DEF=$< PICTURE=$(BUILD)/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(IMAGE_EXE) -exit -no_init $(PROJECT_ROOT)/flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	@ls -l $(BUILD)/layout.png
+	convert $(BUILD)/layout.png -resize 600x -colors 128 PNG8:$(BUILD)/layout_small.png
+	@ls -l $(BUILD)/layout.png $(BUILD)/layout_small.png
 
 congestion-map: $(BUILD)/final.def
-	$(PYTHON) $(PROJECT_ROOT)/flow/congestion_map.py $< $(BUILD)/orfs/reports/asap7/$(DESIGN)/base/congestion.rpt \
+	$(PYTHON) $(PROJECT_ROOT)/flow/congestion_map.py $< $(BUILD)/logs/route.log $(RESULTS)/4_cts.odb \
 		$(BUILD)/congestion.png
 
 # ECO
