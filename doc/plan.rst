@@ -327,6 +327,23 @@ at 3:2. We keep the core that the floorplan script derives from the synthesized 
 the two points that the target check allows and the 1.2 points in hand go to the hold buffers and ECOs still
 to come. The utilization check holds the routed design to 54% within plus or minus 2 points.
 
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - this change
+     - The bank field of a tail slot (``slot_bank`` in the queue state, ``banks_next`` in the ingress) is
+       written through a loop over the four slots with a constant index, in place of a part-select at
+       ``2 * slot``. The function is unchanged.
+     - The sign-off's mutant check reads the RTL with Yosys's read_slang front end, which reads a variable
+       part-select write into an element of a packed array otherwise than the simulator and synthesis do
+       (runs/mutants.rst). With no mutant on, its copy of the design failed the workload run, so the check
+       could not run at all.
+
 Resets
 ------
 

@@ -320,8 +320,12 @@ module voq_ingress #(
 
     always_comb begin
         banks_next = stage_banks;
-        if (choosing) begin
-            banks_next[2 * choice_slot +: 2] = chosen_bank;
+        // Each slot's field by a constant index: Yosys's read_slang front end reads the variable
+        // part-select of this field otherwise than the simulator and synthesis do.
+        for (int s = 0; s < 4; s++) begin
+            if (choosing && (choice_slot == 2'(s))) begin
+                banks_next[2 * s +: 2] = chosen_bank;
+            end
         end
     end
 

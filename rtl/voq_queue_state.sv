@@ -112,8 +112,12 @@ module voq_queue_state #(
                 if (ingress_complete) begin
                     tail_wr[q] <= tail_wr[q] + 3'd1;
                 end
-                if (ingress_bank_write) begin
-                    slot_bank[q][2 * ingress_bank_slot +: 2] <= ingress_bank;
+                // Each slot's field by a constant index: Yosys's read_slang front end reads the
+                // variable part-select of this field otherwise than the simulator and synthesis do.
+                for (int s = 0; s < 4; s++) begin
+                    if (ingress_bank_write && (ingress_bank_slot == 2'(s))) begin
+                        slot_bank[q][2 * s +: 2] <= ingress_bank;
+                    end
                 end
             end
         end
