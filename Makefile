@@ -8,6 +8,7 @@ include scripts/scan.mk
 include scripts/targets.mk
 include scripts/clock.mk
 include tb/bench.mk
+include tb/gating.mk
 include murphi/model.mk
 
 # SIGN-OFF OF THE SOURCES

@@ -26,3 +26,47 @@ Only the instrumented netlist fails, and it fails with no mutant on, so the faul
 written or run. The check stands in ``signoff/pending`` with a 'tool:' reason. The seeded faults of the unit
 benches stand in for it meanwhile: 22 broken copies of the clock control and APB RTL, and the drain-ordering
 and release-forwarding mutants of the core unit bench, each caught.
+
+The cause: a misread part-select
+--------------------------------
+
+The search went on in the first full pass with the sign-off's own reading rebuilt step by step. Written back
+from ``rtl.json`` and simulated with the bench's options (random initial values), the design failed the
+workload exactly as the check did, also with zero initial values, so the fault was in the reading itself.
+Yosys's read_slang front end with hierarchy kept let each unit's reading be swapped into the RTL one at a
+time: only the queue state and the ingress failed. Both write a tail slot's 2-bit bank field with a
+variable part-select into an element of a packed array::
+
+    slot_bank[q][2 * ingress_bank_slot +: 2] <= ingress_bank;
+    banks_next[2 * choice_slot +: 2] = chosen_bank;
+
+A 20-line module with the first of these lines, read by read_slang and simulated beside its RTL with random
+writes, differed in 196 of 200 cycles (written fields came back as zeros). The simulator, synthesis and the
+equivalence checker read the line alike (the gate-level runs and the proofs passed), so the silicon netlist
+was never affected. Commit 8ba8ac1 writes both fields through a loop over the four slots with a constant
+index, which every tool reads alike; the plan lists it as a change after freeze.
+
+With that change the check ran for the first time (run mut-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+     - Survivors
+   * - all modules
+     - 24 of 30
+     - 26
+     - 6
+   * - control logic
+     - passed
+     - 14 of 20
+     - 2
+
+Three survivors of the first draw change no output at all: they keep a regional clock gate open (the test
+enable of the out gate inverted, the out enable flop stuck at 1, and the mem region's busy summary stuck at
+1). The main bench sees only the ports, since it also runs on flat netlists, so a second bench of the same
+top watches the gated clocks (see tb/README.rst). The other three change rare cases: a bank's waiting read in
+the tail cache, the match of a burst event with a read of the same queue, and the third return entry of the
+refill. They stay listed until a directed test reaches them.

@@ -20,6 +20,13 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram7_64x256"
 model = ["model/fakeram7_64x256.sv"]
 
+# BENCHES
+# Verilator stops at the first $error unless its error limit is raised, so each failed check is reported
+[[extra_bench]]
+top = "voq_gating_tb"
+files = ["model/fakeram7_64x256.sv", "tb/voq_gating_tb.sv"]
+plusargs = ["+verilator+error+limit+100"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
