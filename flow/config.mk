@@ -89,6 +89,12 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export SHIFT_HOLD_GUARD = 20
 export SETUP_SLACK_MARGIN = 15
 export HOLD_SLACK_MARGIN = 5
+# The repair in both modes after the tree keeps this much hold slack, since the routed shift-mode paths
+# between the APB and core trees came out up to 6 ps below the estimate.
+export SHIFT_HOLD_MARGIN = 8
+# Slew is repaired to 10% under the kit's 320 ps, since the sign-off's extraction read one scan_en
+# branch 13 ps over a limit that the router's estimate met.
+export SLEW_MARGIN = 10
 
 # ROUTING
 # The global router gets more rounds than the flow's 30 to clear the last edges at the SRAM pin edges.

@@ -3,6 +3,22 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 # REPAIR AGAINST THE TREE
 # Port budgets count from the mean arrival at the registers, so the constraints are read again now that
 # the tree stands, and setup and hold are repaired against the propagated clocks.
+# PORT BUFFERS
+# Setup repair can rebuild a port's buffer into the logic behind it, which leaves the port meeting logic
+# directly, so each buffer on a port net is kept as it is.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # The first named mode takes over the constraints read so far and drops them, so func is named first.
 set ::clock_tree_built 1
 set_mode func
@@ -26,8 +42,23 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 set_input_delay -min [expr {-$::env(SHIFT_HOLD_GUARD)}] {*}[at_mean_arrival scan_clk] [all_inputs -no_clocks]
 estimate_parasitics -placement
 report_checks -path_delay min -scenes [lmap corner $::env(CORNERS) { string cat shift_ $corner }] -format end -group_path_count 5
-repair_timing_helper -hold
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
 detailed_placement
+
+# The later repairs time func alone, and setup repair took out the shift-mode hold buffers on the APB
+# chain's scan input in one run, so the cells that this repair added are kept.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "Shift hold: $kept cells kept"
 report_checks -path_delay min -scenes [lmap corner $::env(CORNERS) { string cat shift_ $corner }] -format end -group_path_count 5
 
 # The later stages and the written constraints are those of func.
