@@ -335,7 +335,7 @@ Changes after freeze:
    * - Commit
      - Change
      - Reason
-   * - this change
+   * - 8ba8ac1
      - The bank field of a tail slot (``slot_bank`` in the queue state, ``banks_next`` in the ingress) is
        written through a loop over the four slots with a constant index, in place of a part-select at
        ``2 * slot``. The function is unchanged.

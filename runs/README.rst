@@ -113,6 +113,76 @@ First full pass (RTL 2cbc43e):
      - 0
      - 12,010
 
-The record of these runs is `First full pass`_.
+Closing the first pass (RTL 2cbc43e, then 8ba8ac1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow and RTL
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - route-6, quick-1
+     - shift hold repaired in both modes after the tree (0c76a38), RTL 2cbc43e
+     - GDS, sign-off slack
+     - -
+     - shift met; only the stale pending row failed
+     - 1 edge
+     - 0
+     - -
+   * - route-7, signoff-3
+     - M5 reserve of 15% at global route (b330002), RTL 2cbc43e
+     - GDS, full sign-off
+     - +41.0
+     - +4.3
+     - 0
+     - 0
+     - 12,073
+   * - mut-1
+     - RTL 8ba8ac1 (bank fields by constant index)
+     - sign-off of the sources
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - route-8, signoff-4
+     - RTL 8ba8ac1, flow b330002
+     - GDS, full sign-off stopped after slack and electrical
+     - -
+     - -0.7 shift FF
+     - 0
+     - 0
+     - -
+   * - route-9, quick-2
+     - port buffers kept, slew margin, shift hold margin 8 ps
+     - GDS, sign-off slack and electrical
+     - -
+     - -25 to -27 shift (scan_in[8])
+     - 0
+     - 0
+     - -
+   * - gating-1
+     - clock-gating bench (440867b)
+     - sign-off of the sources
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - route-10, quick-3, signoff-5
+     - shift-hold cells kept (bbfb77b), RTL 8ba8ac1
+     - GDS, full sign-off
+     - +47.7 func
+     - +5.3 (FF, both modes)
+     - 0
+     - 0
+     - 12,110
+
+The record of these runs is `First full pass`_, and of mut-1 and gating-1 also `Mutants`_.
 
 .. _First full pass: first_pass.rst

@@ -67,6 +67,26 @@ With that change the check ran for the first time (run mut-1):
 Three survivors of the first draw change no output at all: they keep a regional clock gate open (the test
 enable of the out gate inverted, the out enable flop stuck at 1, and the mem region's busy summary stuck at
 1). The main bench sees only the ports, since it also runs on flat netlists, so a second bench of the same
-top watches the gated clocks (see tb/README.rst). The other three change rare cases: a bank's waiting read in
-the tail cache, the match of a burst event with a read of the same queue, and the third return entry of the
-refill. They stay listed until a directed test reaches them.
+top watches the gated clocks (see tb/README.rst). With it the check passes (run gating-1, then signoff-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Bar
+   * - all modules
+     - 27 of 30
+     - 26
+   * - control logic
+     - 18 of 20
+     - 14
+
+Five mutants survive within that allowance, and no test reaches them yet:
+
+- ``read_bank[k][j] == 2'(b)`` stuck at 0 in the tail cache's waiting reads (rtl/voq_tail_cache.sv, line 201)
+- ``read_burst_match`` stuck at 0 in the queue state, the case of a burst event and a read of one queue in
+  one cycle
+- ``entry_full[2]`` stuck at 0 in the refill's capture, which needs three return entries in use
+- ``~entry_pending[b][buffer_head[b]]`` stuck at 1 in the tail cache's ``head_dead``
+- ``lookup_resolve`` stuck at 1 in the queue state's ``release_old``
