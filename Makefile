@@ -33,4 +33,4 @@ signoff: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: signoff-sources ci-place ci-place-selftest eqcheck-ci early check-floorplan check-floorplan-selftest
+ci: signoff-sources ci-place ci-place-selftest equivalence-ci early check-floorplan check-floorplan-selftest
