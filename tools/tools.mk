@@ -39,7 +39,7 @@ endef
 # no reset reaches (such as the APB read data before its first access) are not compared, and an x
 # of the RTL (the reference's findings name each) may take any value.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
-.PHONY: equivalence-ci eqcheck-ci
+.PHONY: equivalence-ci
 equivalence-ci: $(BUILD)/placed_functional.v
 	@sha256sum --quiet -c $(STAMPS)/synth.sum 2>/dev/null || { echo "The RTL changed after synthesis: run make again"; exit 1; }
 	rm -rf $(EQUIVALENCE_DIR)
@@ -73,4 +73,3 @@ equivalence-ci: $(BUILD)/placed_functional.v
 		> $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_EXE) --config job.yaml > check.log 2>&1; status=$$?; \
 		tail -5 check.log; exit $$status
-eqcheck-ci: equivalence-ci
