@@ -93,3 +93,7 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"      # head-cache hit, without contention
 max = 6
+
+[[goal]]
+figure = "die_area_um2"                  # 3:2 outline at 54% utilization of the frozen design's 24,698 um2
+max = 48300                              # of cells, taps and SRAMs, with 1.5% left for cell growth in closure

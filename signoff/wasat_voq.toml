@@ -1,10 +1,14 @@
 include = "signoff/wasat_voq.limits.toml"
 design = "designs/wasat_voq.json"
 
+# The build folder can be moved for a trial layout: signoff run ... -D build=FOLDER
+[vars]
+build = "build/wasat_voq"
+
 [files]
-synth = "build/wasat_voq/synth.v"
-def = "build/wasat_voq/final.def"
-gds = "build/wasat_voq/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
