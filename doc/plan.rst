@@ -200,21 +200,64 @@ Ports
      - ``apb_*``, clocks, resets, ``scan_*``
      - 136
 
-The west and east groups fit in the 60 um strip below the macro blocks at a pitch of about 0.22 um, and the
-south groups in their halves of the south edge at about 0.4 um.
+The west and east groups fit in the 80.7 um strip below the macro blocks at a pitch of about 0.30 um, and the
+south groups under their blocks at about 0.39 um (west) and 0.36 um (east).
 
 Floorplan
 ---------
 
 The die is a 3:2 rectangle with the long side south. Utilization is the routed design's standard cells (taps
-included, fill and decap excluded) and the eight macros over the core, sized for 54%:
+included, fill and decap excluded) and the eight macros over the core, and the routed design must lie within
+half a point of 54%. The flow's floorplan script computes the outline from the synthesized netlist at each run
+and prints it:
 
-  core area = (macro area + 1.15 x scan-netlist cell area + tap area) / 0.54
+  core area = (macro area + growth x scan-netlist cell area + tap area) / 0.54
 
-The macros are 33.25 x 46.8 um, 12,449 um2 for all eight. At the planning estimate of about 7,500 um2 of
-scan-netlist cells, that gives a core of about 39,000 um2, or 242 x 161 um. The flow's floorplan script
-computes the outline from the synthesized area at each run and prints it; the figure of the first full
-synthesis is in runs/.
+The macros are 33.25 x 46.8 um, 12,449 um2 for all eight. Before the first layout we took a growth of 1.15
+from the scan netlist to the routed cells, which left the first signed-off layout (route-10) at 52.9% in a core
+of 264.65 x 176.31 um. Its measured growth is 12,110 / 10,982 = 1.103, and the script now uses that.
+
+Outline of the frozen design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Routed area of the frozen design (route-10)
+     - 12,110 um2 of cells, 139 um2 of taps, 12,449 um2 of SRAMs
+     - 24,698 um2
+   * - Core at 54%
+     - 24,698 / 0.54
+     - 45,737 um2
+   * - Core, 3:2 on the site grid
+     - 4,851 sites of 0.054 um by 647 rows of 0.27 um
+     - 261.95 x 174.69 um (45,761 um2, 53.97%)
+   * - Die
+     - margins of 60 sites (3.24 um) and 8 rows (2.16 um) each side, as before
+     - 268.43 x 179.01 um (48,052 um2)
+   * - Left for cell growth in closure
+     - 53.5% to 54.5% allows 24,482 to 24,940 um2
+     - up to 242 um2 (2.0% of the cells)
+
+The die stays under the specification's goal of 48,300 um2. The other sizes follow from the core and the SRAM,
+and the flow derives each one from the plan's boxes, so none is typed in twice:
+
+- The trunk channel keeps its 40 um (``TRUNK_CHANNEL``), since the trunk, the four taps and the ``clk_free``
+  cells fill it and the trunk plan is fixed. Each cache's channel between its columns is then
+  (261.95 - 4 x 33.25 - 40) / 2 = 44.5 um, down from 45.8 um.
+- The banks sit flush with the north edge, two rows of 46.8 um, so the southern strip is 174.69 - 93.6 = 80.7
+  um tall (was 82.3 um, less the rows' rounding).
+- The 271 west and 271 east pins share the 80.7 um below each block at 0.30 um, and the south halves hold
+  287 and 305 pins over 111 um at 0.39 and 0.36 um. The pin-edge strips keep their 6 um depth at 30%
+  density, since they serve the pins' buffers and not the area.
+- The macro halos (2 um) and the 10 um channel mouths are set by the SRAM pin access and the five or so hold
+  buffers that each SRAM input needs, which the outline does not change.
+- The power grid keeps its pitches (M5 5.4 um, M6 10.8 um, M7 21.6 um). The core holds 12 M7 pairs either way,
+  and the current density rises by 1.0% with the area, which moves the static drop by about as much. The
+  drop of each rail is measured by the sign-off and listed in the README.
 
 ::
 
@@ -230,10 +273,10 @@ synthesis is in runs/.
    west: in_*    south: hbm_wr_* (west), hbm_rd_* (east)    east: deq_*
 
 The tail banks form two columns of two at the north-west, flush with the north and west core edges, facing
-each other across a channel of about 30 um that holds the rotator, the merge units and the write buffers. The
-head banks do the same at the north-east. Each block is 2 x 33.25 + 30 = 96.5 um wide and 2 x 46.8 = 93.6 um
-tall. The trunk and the ``clk_free`` cells run down a channel of about 40 um between the two blocks, and the
-southern strip of about 60 um holds the port logic, the arbiters and the queue state.
+each other across a channel of 44.5 um that holds the rotator, the merge units and the write buffers. The
+head banks do the same at the north-east. Each block is 2 x 33.25 + 44.5 = 111 um wide and 2 x 46.8 = 93.6 um
+tall. The trunk and the ``clk_free`` cells run down a channel of 40 um between the two blocks, and the
+southern strip of 80.7 um holds the port logic, the arbiters and the queue state.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, straps over the macros joined
 to their M4 pins, and M7 straps that are the block's supply pins.

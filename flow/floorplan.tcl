@@ -30,9 +30,10 @@ foreach inst [$block getInsts] {
 
 # CORE
 # Utilization is that of the routed design: cells with taps, and the SRAMs, over the core.
-# The taps depend on the core, so the size is found in a few rounds.
+# The taps depend on the core, so the size is found in a few rounds. The growth from the scan netlist to
+# the routed cells is the frozen design's measured one (12,110 um2 routed over 10,982 um2).
 set utilization 0.54
-set growth 1.15
+set growth 1.103
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * [ord::dbu_to_microns [$tap getHeight]]}]
 set taps 0
