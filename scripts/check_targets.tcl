@@ -79,12 +79,12 @@ puts "NOTE $routed of $signals signal nets have routed wires"
 
 # UTILIZATION
 # Standard cells with taps and ties, fill and decap left out, and the SRAMs, over the core. The core is
-# sized for 54% once routed, and the limits are 2 points either side of that.
+# sized for 54% once routed, and the routed design must stay within half a point of that.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {$logic ? 100 * ($cell_area + $macro_area) / $core_area : 0}]
-check [expr {$logic > 0 && $utilization >= 52 && $utilization <= 56}] \
-    "utilization [format %.1f $utilization]%, target 54% within 52% to 56% (standard cells [square_microns $cell_area] um2 with $taps taps and $ties ties, $srams SRAMs [square_microns $macro_area] um2, core [square_microns $core_area] um2; $fill fill and $decap decap cells left out)"
+check [expr {$logic > 0 && $utilization >= 53.5 && $utilization <= 54.5}] \
+    "utilization [format %.2f $utilization]%, target 54% within 53.5% to 54.5% (standard cells [square_microns $cell_area] um2 with $taps taps and $ties ties, $srams SRAMs [square_microns $macro_area] um2, core [square_microns $core_area] um2; $fill fill and $decap decap cells left out)"
 
 # OUTLINE
 # Both die and core are 3:2 with the long side horizontal, within 1% of 1.5.

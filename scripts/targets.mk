@@ -12,25 +12,32 @@ check-targets: $(TARGETS_DEF)
 	if [ $$status -ne 0 ] || ! grep -q "^PASS targets$$" $(TARGETS_DIR)/check_targets.log; then \
 		tail -5 $(TARGETS_DIR)/check_targets.log; exit 1; fi
 
-# Two broken copies: one with the die made square and a row added at the top, so the core is square and
-# larger, and one with every RVT cell swapped to its SLVT twin. Each must fail with the fault named.
+# Three broken copies: one with the die made square and a row added at the top, so the core is square and
+# larger, one with every RVT cell swapped to its SLVT twin, and one whose core grows by 1.4% in each
+# direction, which keeps it 3:2 and leaves utilization inside the old 52% to 56% but under 53.5%. Each must
+# fail with the fault named.
 check-targets-selftest: $(TARGETS_DEF)
 	@mkdir -p $(TARGETS_DIR)
+	awk '/^ROW/ { if (!rows++) { site = $$3; x = $$4; bottom = $$5 } if ($$5 > top) top = $$5; \
+			if ($$8 > sites) sites = $$8 } \
+		!/^ROW/ && rows && !added { added = 1; height = (top - bottom) / 270 + 1; extra = int(height * 0.014 + 0.5); \
+			for (k = 1; k <= extra; k++) print "ROW ROW_LOOSE_" k " " site " " x " " top + 270 * k " N DO " \
+				int(sites * (height + extra) / height + 0.5) " BY 1 STEP 54 0 ;" } { print }' $< > $(TARGETS_DIR)/broken_loose.def
 	awk '/^DIEAREA/ { $$8 = $$7 } /^ROW/ && !origin { origin = 1; x = $$4; y = $$5; width = $$8 * $$12; site = $$3 } \
 		!/^ROW/ && last_row { print "ROW ROW_SQUARE " site " " x " " y + width " N DO 1 BY 1 STEP 54 0 ;" } \
 		{ last_row = /^ROW/; print }' $< > $(TARGETS_DIR)/broken_square.def
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
 		inside && $$1 == "-" { sub(/_ASAP7_75t_R$$/, "_ASAP7_75t_SL", $$3) } { print }' $< > $(TARGETS_DIR)/broken_slvt.def
-	@for fault in square slvt; do \
+	@for fault in square slvt loose; do \
 		def=$(TARGETS_DIR)/broken_$$fault.def; \
 		if CHECK_DEF=$$def $(CHECK_TARGETS) > $$def.log 2>&1; then echo "check_targets passed $$def"; exit 1; fi; \
 	done
 	@for fault in square:"^FAIL core .* ratio" square:"^FAIL die .* ratio" square:"^FAIL utilization" \
-			slvt:"^FAIL SLVT"; do \
+			slvt:"^FAIL SLVT" loose:"^FAIL utilization"; do \
 		log=$(TARGETS_DIR)/broken_$${fault%%:*}.def.log; \
 		grep "$${fault#*:}" $$log || { echo "check_targets failed $${log%.log} for another reason"; exit 1; }; \
 	done
-	@echo "check_targets failed both broken copies"
+	@echo "check_targets failed all three broken copies"
 
 # FOUR-STATE SIMULATION
 # The kit's models are RVT only, so each is copied under its LVT and SLVT names, and the primitives that
