@@ -7,6 +7,8 @@ include flow/flow.mk
 include scripts/scan.mk
 include scripts/targets.mk
 include scripts/clock.mk
+include scripts/handoff.mk
+include scripts/latency.mk
 include tb/bench.mk
 include tb/gating.mk
 include murphi/model.mk
