@@ -35,9 +35,8 @@ endef
 # EQUIVALENCE
 # The checker refuses inputs through a symbolic link or in its own folder, so it runs in the real
 # build folder with its inputs one level down. scan_en is held low and scan_out is left out of both
-# designs, since the chains are stitched after synthesis. Both resets are named, so that states that
-# no reset reaches (such as the APB read data before its first access) are not compared, and an x
-# of the RTL (the reference's findings name each) may take any value.
+# designs, since the chains are stitched after synthesis. Registers are compared free, not paired,
+# because the scan lockup latch has no partner in the RTL.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
 .PHONY: equivalence-ci
 equivalence-ci: $(BUILD)/placed_functional.v
@@ -56,10 +55,9 @@ equivalence-ci: $(BUILD)/placed_functional.v
 		"verilog_design1_top: $(DESIGN)" \
 		"verilog_design2_top: $(DESIGN)" \
 		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
-		"mode: replace" \
-		"golden_x: $$(grep -q '^\(x\|undriven\|full_case\|parallel_case\) ' $(EQUIVALENCE_DIR)/in/reference.found \
-			&& echo dont_care || echo free)" \
-		"unset_registers: chosen_after_reset" \
+		"mode: twoway" \
+		"golden_x: free" \
+		"unset_registers: fixed" \
 		"coarse_cells: true" \
 		"clock: [clk_core, pclk, scan_clk]" \
 		"control_rule: off" \
