@@ -90,3 +90,74 @@ Five mutants survive within that allowance, and no test reaches them yet:
 - ``entry_full[2]`` stuck at 0 in the refill's capture, which needs three return entries in use
 - ``~entry_pending[b][buffer_head[b]]`` stuck at 1 in the tail cache's ``head_dead``
 - ``lookup_resolve`` stuck at 1 in the queue state's ``release_old``
+
+The main bench alone
+--------------------
+
+At a release an extra bench does not count. We measured the main bench on its own with a copy of the sign-off
+configuration that lacks the ``[[extra_bench]]`` entry, which keeps the draw and the bars. Run mut-2 had the
+benches as they stood, mut-3 added the age-rule case (``murphi_age_rule.txt``, in the second ``murphi`` run),
+and mut-4 is the committed configuration with both benches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Benches
+     - All modules (bar 26)
+     - Control logic (bar 14)
+   * - mut-2
+     - main
+     - 24 of 30
+     - 18 of 20
+   * - mut-3
+     - main, with the age-rule case
+     - 25 of 30
+     - 18 of 20
+   * - mut-4
+     - main and gating
+     - 28 of 30
+     - 18 of 20
+
+The case catches the waiting-read mutant of the tail cache::
+
+    5,all,caught,"test=murphi,cases=drain_merge,release_forward,boundary_beat,age_rule","rtl/voq_tail_cache.sv:201:
+    'read_bank[k][j] == 2'(b)' stuck at 0 in ..., in the logic of u_tail_cache.waiting_read"
+
+The drawn mutant is one of the sixteen unrolled comparisons: bank 2 and the second read of the oldest drain
+request. A copy of the RTL with a probe on the rule showed that the workload already reaches the rule three
+times, all on bank 0, which is why the mutant stood while a fault that removes the whole rule fails the
+workload. The case reaches it 21 times, five of them in the drawn position, and ``make bench-age-selftest``
+checks that both faults fail it. Its line 201 branch went from 0 to 184 hits in the second ``murphi`` run.
+The branch was never on the uncovered list, because the comparison is also true while no beat of the queue
+is in the stage. Coverage stays at 99.2% of lines and branches.
+
+Five mutants of the draw over all modules change no output, so the main bench alone stops at 25 of 30:
+
+- Test enable of ``u_icg_out`` inverted, the out enable flop stuck at 1 and the mem busy summary stuck at 1
+  (10, 14, 13). Each keeps a regional gate open, and only the gating bench sees it.
+- ``read_burst_match`` stuck at 0 (26). The match only picks the value of ``read_unread``, which is written to
+  ``unread`` of the read's queue only when no burst event of that queue lands at the same edge. A burst event
+  of the read's own queue sets ``unread`` outright. ``read_select`` and ``read_event_queue`` are loaded at the
+  same edge from the same one-hot grant, so the match never names another queue. The coincidence occurs in
+  seven of the eleven runs (18 times in the workload) with no output changed.
+- ``entry_full[2]`` stuck at 0 in ``capture_entry`` (32). The choice differs only when all three return
+  entries are full and none leaves at a capture edge. ``hbm_rd_ready`` is registered high only when an entry
+  will be free after the next edge, counting a capture at that edge, and a release counts only when
+  ``gclk_mem`` ticks, since ``open_mem`` has the gate enable's inputs. Every capture therefore finds a free or
+  leaving entry, and both pick the lowest. Entry 2 takes 24 captures in the workload.
+
+The two survivors of the control draw change no output either:
+
+- ``~entry_pending`` stuck at 1 in ``head_dead`` (104). This needs a head entry that is pending and no longer
+  live. A newer merge kills only a complete source, and a write ahead of the head writes only a complete entry.
+  A drain read kills the older entries of its word, but it waits while the newest of them is pending, and a
+  newer entry of the word is either a merge, which waits on a pending source, or a new cell in the released
+  word, which is young. A drain read therefore kills a pending entry only at the edge at which its fill clears
+  the pending bit. The probe found no such head in any run.
+- ``lookup_resolve`` stuck at 1 in ``release_old`` (106). ``release_old`` is already ANDed with
+  ``lookup_resolve``, so the OR term is 1 whenever ``release_old`` can be 1. The logic is equal as it stands,
+  and the proof of the sign-off did not finish on a design of this size.
+
+A release therefore cannot pass on this draw with the main bench alone. It needs the gating bench to count, or
+the two equivalences of the first draw to be proved by the sign-off.

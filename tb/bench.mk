@@ -49,3 +49,44 @@ bench: bench-build
 		if [ "$$verdict" != "BENCH PASS" ]; then failed=1; grep -m 3 "^ERROR" $$log; fi; \
 	done < $(BENCH_BUILD)/runs.txt; \
 	exit $$failed
+
+# AGE-RULE SELF-TEST
+# The age-rule case on copies of the RTL, each with one fault in the tail cache's age rule: a new entry is
+# never marked young, or bank 2 ignores the second read of the oldest drain request (the sign-off's drawn
+# mutant). Each copy must end in BENCH FAIL on a data check of the case.
+AGE_BUILD ?= build/bench_age
+AGE_RUN = +test=murphi +cases=age_rule
+AGE_FAULTS = never_young drawn
+
+age_fault_never_young = s/entry_young\[b\]\[buffer_tail\[b\]\] <= waiting_read\[b\];/entry_young[b][buffer_tail[b]] <= 1'b0;/
+age_fault_drawn = s/(read_bank\[k\]\[j\] == 2'(b)) \&\& (read_word\[k\]\[j\] == beat_queue)/(read_bank[k][j] == 2'(b)) \&\& !(b == 2 \&\& k == 0 \&\& j == 1) \&\& (read_word[k][j] == beat_queue)/
+
+.PHONY: bench-age-selftest
+bench-age-selftest:
+	@cd $(BENCH_ROOT) && failed=0; \
+	for fault in $(AGE_FAULTS); do \
+		dir=$(AGE_BUILD)/$$fault; \
+		rm -rf $$dir && mkdir -p $$dir/rtl $$dir/logs && cp rtl/*.sv $$dir/rtl/; \
+		case $$fault in \
+			never_young) sed -i -e "$(age_fault_never_young)" $$dir/rtl/voq_tail_cache.sv ;; \
+			drawn) sed -i -e "$(age_fault_drawn)" $$dir/rtl/voq_tail_cache.sv ;; \
+		esac; \
+		if cmp -s rtl/voq_tail_cache.sv $$dir/rtl/voq_tail_cache.sv; then \
+			echo "$$fault: the fault did not apply"; failed=1; continue; \
+		fi; \
+		rtl=$$(echo "$(BENCH_RTL)" | sed "s#rtl/#$$dir/rtl/#g"); \
+		verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -o bench --Mdir $$dir/obj \
+			$$rtl $(BENCH_CELLS) $(BENCH_FILES) > $$dir/logs/build.log 2>&1 \
+			|| { grep -m 20 "%Error" $$dir/logs/build.log; failed=1; continue; }; \
+		log=$$dir/logs/run.log; \
+		$$dir/obj/bench +verilator+seed+1 $(AGE_RUN) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+		if grep -q "replaying tests/cases/murphi_age_rule.txt" $$log \
+			&& grep -Eq "^ERROR .*(carries no cell|differs from byte|not consecutive)" $$log \
+			&& [ "$${verdict%%:*}" = "BENCH FAIL" ]; then \
+			echo "$$fault: $$verdict, as it must"; grep -m 1 "^ERROR" $$log; \
+		else \
+			echo "$$fault: $${verdict:-no verdict}, where the case must fail a data check"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed

@@ -1808,8 +1808,37 @@ module wasat_voq_tb;
         drain_all();
     endtask
 
-    // Case files hold one step a line: beat, cells, request, idle, hbm_write, hbm_request, hbm_return or drain
+    // Case files hold one step a line: beat, cells, stream, request, idle, hbm_write, hbm_request, hbm_return or drain
     int cases_found = 0;
+
+    // The beats of a stream step, from its third word on. Blanks are compared by code, since the simulator
+    // reads "\r" in a string literal as a plain r.
+    function automatic bit stream_beats(string line, output int queues[$], output int sizes[$]);
+        string words[$];
+        string current = "";
+        queues.delete();
+        sizes.delete();
+        for (int i = 0; i <= line.len(); i++) begin
+            if (i == line.len() || line[i] inside {8'd9, 8'd10, 8'd13, 8'd32}) begin
+                if (current.len() != 0)
+                    words.push_back(current);
+                current = "";
+            end else begin
+                current = {current, line.substr(i, i)};
+            end
+        end
+        for (int i = 2; i < words.size(); i++) begin
+            int queue;
+            int bytes;
+            if (words[i].substr(0, 0) == "#")
+                break;
+            if ($sscanf(words[i], "%d:%d", queue, bytes) != 2)
+                return 1'b0;
+            queues.push_back(queue);
+            sizes.push_back(bytes);
+        end
+        return queues.size() != 0;
+    endfunction
 
     task automatic replay_case(string path);
         int file = $fopen(path, "r");
@@ -1844,6 +1873,17 @@ module wasat_voq_tb;
                 "cells": begin
                     void'($sscanf(line, "%s %d %d", word, queue, count));
                     send_cells(queue, count);
+                    wait_ingress_empty();
+                end
+                "stream": begin
+                    int queues[$];
+                    int sizes[$];
+                    void'($sscanf(line, "%s %d", word, count));
+                    if (!stream_beats(line, queues, sizes))
+                        report_error($sformatf("%s line %0d: a stream needs beats written as QUEUE:BYTES", path, number));
+                    repeat (count)
+                        foreach (queues[i])
+                            send_beat(queues[i], sizes[i]);
                     wait_ingress_empty();
                 end
                 "request": begin
