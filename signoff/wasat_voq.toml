@@ -76,4 +76,4 @@ reason = "lockup latch where the APB scan chain passes from the pclk tree to the
 [[allow]]
 what = "unread_input"
 names = ["apb_penable", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "APB3 inputs that the slave needs no value of: every access completes in its setup phase's next cycle, and the registers are 8 bits wide"
+reason = "APB3 inputs that the slave needs no value of: an access is taken on apb_psel alone and runs to its end, and no writable field is wider than 8 bits"
