@@ -5,7 +5,8 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 # the tree stands, and setup and hold are repaired against the propagated clocks.
 # PORT BUFFERS
 # Setup repair can rebuild a port's buffer into the logic behind it, which leaves the port meeting logic
-# directly, so each buffer on a port net is kept as it is.
+# directly, so each buffer on a port net is kept as it is. Timing-driven placement turns some port buffers
+# into inverters, and the tree's repair once merged two of those into an AO22, so inverters are kept too.
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL"} {
@@ -13,7 +14,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} {
             $inst setDoNotTouch 1
         }
     }
@@ -25,6 +26,16 @@ set_mode func
 read_sdc $::env(FUNCTIONAL_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+detailed_placement
+
+# SCAN ENABLE TREE
+# Both modes hold scan_en constant, so the timer sees no slew on its tree and no repair reaches it, while
+# the sign-off limits slew there too (an INVx1 of placement's rebuffering drove 21 fF at 362 ps). The case
+# is lifted for one round of design repair.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # SCAN SHIFT HOLD
