@@ -119,7 +119,8 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	@grep -h "GRT-0096\|overflow\|DRT-0199\|violations" $(BUILD)/logs/route.log | tail -6
 
 # FINAL VIEWS
-# The final report, the merged GDS, and the views that sign-off reads, under the build folder.
+# The final report, the merged GDS, and the views that sign-off reads, under the build folder. The GDS
+# leaves with its dates set to zero, so that a rebuild gives the same file.
 .PHONY: finish
 finish: $(BUILD)/final.def
 
@@ -128,7 +129,7 @@ $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v &: $(STAMPS)/finish.sum
 	$(ORFS) do-finish > $(BUILD)/logs/finish.log 2>&1 || (tail -30 $(BUILD)/logs/finish.log; exit 1)
 	$(ORFS) do-gds > $(BUILD)/logs/gds.log 2>&1 || (tail -30 $(BUILD)/logs/gds.log; exit 1)
 	cp $(RESULTS)/6_final.def $(BUILD)/final.def
-	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+	$(PYTHON) $(PROJECT_ROOT)/flow/gds_dates.py $(RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.v $(BUILD)/final.v
 
 # PLACED TIMING
