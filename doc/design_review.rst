@@ -192,3 +192,12 @@ named as in the testbench note.
      - The specification states that these valid outputs are low from the third edge. The other side is in
        reset at the second and ignores them. Ready outputs, on ``clk_free``, are low from the second.
      - ``test=resets`` from a random start
+   * - T2
+     - Found by reading the tail cache while writing the age-rule case, with no failing case: an entry's
+       young flag does not record which drain read it is young against. If a second drain request of the same
+       queue and bank arrived before the first read issued, the second could skip the young entry that it
+       should take.
+     - not known
+     - None yet. A probe for the case over about 2,800 random traffic patterns, and every bench run, never
+       produced it. It is listed as open in the README until a case or a proof settles it.
+     - ``test=murphi`` with the age-rule case, and the random runs

@@ -2,27 +2,27 @@ Wasat-VOQ integration
 =====================
 
 Wasat-VOQ is the virtual-output-queue tail and head cache slice of the line card's packet buffer. It is one
-flat hard block, ``wasat_voq``, in ASAP7, with eight fakeram7_64x256 SRAMs and about 76,000 cells, on a
-regionally gated clock trunk at 941 ps. This note gives the top level what it needs to place, power, clock,
-time and test the block. The ports and their protocols are specified in the Wasat-VOQ interface note, and
-the internals in the plan.
+flat hard block, ``wasat_voq``, in ASAP7, with eight fakeram7_64x256 SRAMs and about 92,300 standard cells
+after routing (taps and fill excluded), on a regionally gated clock trunk at 941 ps. This note gives the top
+level what it needs to place, power, clock, time and test the block. The ports and their protocols are
+specified in the Wasat-VOQ interface note, and the internals in the plan.
 
-Figures marked *reference* come from the reference database (RTL 8ba8ac1, flow of commit b1bdfc7, core
-264.65 x 176.31 um). Its worst setup and hold slack in the sign-off's slack check (+47.7 ps and +5.3 ps) are
-those of the signed-off run signoff-5. The final database has a slightly smaller outline, and its figures
-replace these from the final sign-off.
+The figures come from the final routed database, run route-12 (commit 193beb2), and from the sign-off's
+extraction and timing of that layout in run s8-elec. In s8-elec the worst setup and hold slack over both modes
+and all three corners are +45.8 ps and +4.9 ps.
 
 Outline and pins
 ----------------
 
-The die is 271.13 x 180.63 um with the long side south (reference). The core is 264.65 x 176.31 um, with its
-lower left corner at (3.24, 2.16) um. The eight SRAMs fill the north half of the core in two blocks, the tail
-cache at the north-west and the head cache at the north-east, and the port logic lies in the south strip
+The die is 268.43 x 179.01 um with the long side south (run route-12). The core is 261.95 x 174.69 um, with
+its lower left corner at (3.24, 2.16) um. The eight SRAMs fill the north half of the core in two blocks, the
+tail cache at the north-west and the head cache at the north-east, and the port logic lies in the south strip
 below them.
 
 Every signal pin is a 24 x 84 nm shape at the die edge, on M4 at the west and east edges and on M5 at the
-south and north edges. The pins below are read from the reference DEF (pin centres, in um along the edge),
-and they follow the order that ``flow/pins.tcl`` gives each group.
+south and north edges. The pins below are read from the routed DEF of run route-12 (pin centres, in um along
+the edge), and they follow the order that ``flow/pins.tcl`` gives each group. The pitch is the mean spacing,
+since the pins sit on the routing tracks.
 
 .. list-table::
    :header-rows: 1
@@ -37,36 +37,36 @@ and they follow the order that ``flow/pins.tcl`` gives each group.
      - M4
      - ``in_data[255:0]`` from the south, ``in_bytes``, ``in_queue``, ``in_eop``, ``in_ready``, ``in_valid``
      - 271
-     - y 2.32 to 84.35
-     - 0.304
+     - y 2.32 to 82.76
+     - 0.298
    * - East
      - M4
      - ``deq_cell_data[255:0]`` from the south, ``deq_cell_queue``, ``deq_cell_valid``, ``deq_req_queue``,
        ``deq_req_ready``, ``deq_req_valid``
      - 271
-     - y 2.32 to 84.35
-     - 0.304
+     - y 2.32 to 82.76
+     - 0.298
    * - South, west half
      - M5
      - ``hbm_wr_valid``, ``hbm_wr_ready``, ``hbm_wr_last``, ``hbm_wr_addr[27:0]``, ``hbm_wr_data[255:0]``
      - 287
-     - x 3.42 to 115.36
-     - 0.391
+     - x 3.42 to 114.01
+     - 0.387
    * - South, east half
      - M5
      - ``hbm_rd_req_valid``, ``hbm_rd_req_ready``, ``hbm_rd_req_addr``, ``hbm_rd_req_tag``,
        ``hbm_rd_valid``, ``hbm_rd_ready``, ``hbm_rd_last``, ``hbm_rd_tag``, ``hbm_rd_data[255:0]``
      - 305
-     - x 155.72 to 267.71
-     - 0.368
+     - x 154.33 to 265.02
+     - 0.364
    * - North
      - M5
-     - ``apb_*`` (x 115.64 to 130.43), then ``presetn``, ``pclk``, ``clk_core``, ``scan_clk``,
-       ``scan_mode``, ``core_rst_n`` and ``scan_en`` (x 131.24 to 139.84, 1.44 apart), then ``scan_in[23:0]``
-       and ``scan_out[23:0]`` (x 140.70 to 155.39)
+     - ``apb_*`` (x 114.30 to 129.08), then ``presetn``, ``pclk``, ``clk_core``, ``scan_clk``,
+       ``scan_mode``, ``core_rst_n`` and ``scan_en`` (x 129.90 to 138.44, 1.39 to 1.44 apart), then
+       ``scan_in[23:0]`` and ``scan_out[23:0]`` (x 139.36 to 154.00)
      - 136
-     - x 115.64 to 155.39
-     - 0.29
+     - x 114.30 to 154.00
+     - 0.294
 
 Bits of a bus run in ascending order. Bit 0 lies nearest the north on the west and east edges, and nearest
 the west on the south and north edges.
@@ -74,19 +74,20 @@ the west on the south and north edges.
 Supplies
 --------
 
-The block has two supply pins, ``VDD`` and ``VSS``, each of 13 straps on M7. A strap is 0.544 um wide and runs
-the full core height (y 2.15 to 178.48 um), and the straps repeat every 21.6 um, with ``VSS`` centred at
-x = 5.24 + 21.6 k um and ``VDD`` at x = 6.264 + 21.6 k um (k = 0 to 12), in the reference database. The top
-level's M8 straps cross them and connect through V7 vias, and its M9 straps feed M8. Inside the block the
-grid has M1 and M2 rails on every row, M5 straps every 5.4 um, M6 every 10.8 um and M7 every 21.6 um, and M5
-straps over each SRAM reach its M4 supply pins.
+The block has two supply pins, ``VDD`` with 12 straps on M7 and ``VSS`` with 13. A strap is 0.544 um wide and
+runs the full core height (y 2.15 to 176.86 um), and the straps repeat every 21.6 um, with ``VSS`` centred at
+x = 5.24 + 21.6 k um (k = 0 to 12) and ``VDD`` at x = 6.264 + 21.6 k um (k = 0 to 11), in run route-12. There
+is no thirteenth ``VDD`` strap, because its place at x = 265.46 um lies past the core's east edge at
+265.19 um. The top level's M8 straps cross them and connect through V7 vias, and its M9 straps feed M8.
+Inside the block the grid has M1 and M2 rails on every row, M5 straps every 5.4 um, M6 every 10.8 um and M7
+every 21.6 um, and M5 straps over each SRAM reach its M4 supply pins.
 
 Routing layers
 --------------
 
 The block uses M1 to M7. Signals are routed on M2 to M7, and M1 carries only the cell pins and the rails.
-M8 and M9 are left to the top level, which must not route on M7 or below over the block. The reference
-database has 1,093 mm of signal wire:
+M8 and M9 are left to the top level, which must not route on M7 or below over the block. Run route-12 has
+1,110.8 mm of signal wire:
 
 .. list-table::
    :header-rows: 1
@@ -99,12 +100,12 @@ database has 1,093 mm of signal wire:
      - M6
      - M7
    * - Wire (mm)
-     - 129.2
-     - 221.3
-     - 231.2
-     - 193.0
-     - 203.0
-     - 115.3
+     - 131.4
+     - 229.5
+     - 226.2
+     - 196.1
+     - 208.1
+     - 119.5
 
 Clocks
 ------
@@ -123,21 +124,21 @@ from its gate. The ``pclk`` tree is padded to the depth of the ``clk_core`` tree
      - Period
      - Mode
    * - ``clk_core``
-     - 134.12
+     - 132.78
      - 941 ps
      - functional
    * - ``pclk``
-     - 132.68
+     - 131.34
      - 10 ns, asynchronous to ``clk_core``
      - functional
    * - ``scan_clk``
-     - 135.52
+     - 134.17
      - 10 ns
      - scan shift
 
 The insertion delay is the late clock arrival at the registers and SRAM clock pins, counted from the clock
-pin with the derates of the functional SDC. These figures are from the clock report on the reference
-database with the sign-off's extracted parasitics (``make clock-report`` with ``CLOCK_SPEF_SS`` and
+pin with the derates of the functional SDC. These figures are from the clock report on run route-12 with the
+sign-off's extracted parasitics of run s8-elec (``make clock-report`` with ``CLOCK_SPEF_SS`` and
 ``CLOCK_SPEF_FF`` set to them):
 
 .. list-table::
@@ -151,36 +152,39 @@ database with the sign-off's extracted parasitics (``make clock-report`` with ``
      - FF mean (ps)
      - FF max (ps)
    * - ``clk_core``
-     - 257.1
-     - 266.1
-     - 284.0
-     - 164.4
-     - 173.2
-     - 189.6
+     - 267.5
+     - 276.5
+     - 297.8
+     - 170.3
+     - 179.6
+     - 202.7
    * - ``pclk``
-     - 272.7
-     - 277.8
-     - 278.5
-     - 176.2
+     - 281.4
+     - 283.6
+     - 285.6
+     - 174.1
+     - 176.6
      - 178.9
-     - 179.9
 
-The skew across ``clk_core``, SRAM pins included, is 26.8 ps at SS and 25.2 ps at FF. The same report on
-run route-10, which read the flow's own parasitics, gave 279.4 ps and 184.9 ps of insertion.
+The skew across ``clk_core``, SRAM pins included, is 30.3 ps at SS and 32.4 ps at FF. The latest pins are
+flops of the ``gclk_mem`` region, whose mean is 276.1 ps at SS. The same report on run route-12 with the
+flow's own parasitics gives 294.2 ps and 199.0 ps of insertion, about 4 ps under the sign-off's extraction.
 
 Interface timing
 ----------------
 
 The SDC's port delays are counted from the clock at a register near the mean arrival of the block's tree,
-not from the clock pin, so the block's insertion delay lies outside the budget. At the reference database
-that register's clock arrives 246.8 ps (SS) and 161.3 ps (FF) after the ``clk_core`` pin, and 261.3 ps and
-168.4 ps after the ``pclk`` pin (the mean of early and late). The top level must therefore clock the far end
-of each port with a latency close to the block's, or take the difference from the port latency table below.
+not from the clock pin, so the block's insertion delay lies outside the budget. In the sign-off's timing of
+run route-12 (s8-elec) that register's clock arrives 256.6 ps (SS) and 167.3 ps (FF) after the ``clk_core``
+pin, and 266.7 ps and 166.4 ps after the ``pclk`` pin (the mean of early and late). In shift mode the
+``scan_clk`` register is at 282.2 ps and 179.6 ps. The top level must therefore clock the far end of each
+port with a latency close to the block's, or take the difference from the port latency table below.
 Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 4 fF. Clock uncertainty is 30 ps for
 setup and 10 ps for hold, and derates are 5% (10% on the SRAMs).
 
-The slack columns are the worst over each interface's ports in the sign-off's slack check of the
-reference database, setup at SS and hold at FF in functional mode. The final sign-off's figures replace them.
+The slack columns are the worst over each interface's ports in the sign-off's timing of run route-12
+(s8-elec), setup at SS and hold at FF in functional mode. The sign-off lists the worst path of each endpoint,
+so an input's figure is the worst of the paths that it lists from that input.
 
 .. list-table::
    :header-rows: 1
@@ -189,85 +193,89 @@ reference database, setup at SS and hold at FF in functional mode. The final sig
      - Clock
      - Input delay max, min (ps)
      - Output delay max, min (ps)
-     - Setup slack, SS (ps, reference)
-     - Hold slack, FF (ps, reference)
+     - Setup slack, SS (ps)
+     - Hold slack, FF (ps)
    * - Ingress inputs (``in_valid``, ``in_data``, ``in_queue``, ``in_bytes``, ``in_eop``)
      - ``clk_core``
      - 380, 0
      - -
-     - +137.9 (``in_valid``)
-     - +27.0 (``in_queue[4]``)
+     - +49.8 (``in_valid``)
+     - +30.6 (``in_queue[1]``)
    * - ``in_ready``
      - ``clk_core``
      - -
      - 380, 0
-     - +195.3
-     - +125.0
+     - +241.2
+     - +112.5
    * - Dequeue request (``deq_req_valid``, ``deq_req_queue``)
      - ``clk_core``
      - 420, 0
      - -
-     - +103.9 (``deq_req_valid``)
-     - +31.7 (``deq_req_queue[1]``)
+     - +174.4 (``deq_req_valid``)
+     - +35.4 (``deq_req_queue[3]``)
    * - ``deq_req_ready``
      - ``clk_core``
      - -
      - 420, 0
-     - +293.0
-     - +69.2
+     - +278.9
+     - +68.5
    * - Dequeue cell (``deq_cell_*``)
      - ``clk_core``
      - -
      - 380, 0
-     - +274.6 (``deq_cell_data[239]``)
-     - +54.7 (``deq_cell_data[180]``)
+     - +288.1 (``deq_cell_data[239]``)
+     - +55.2 (``deq_cell_data[79]``)
    * - HBM inputs (``hbm_wr_ready``, ``hbm_rd_req_ready``, ``hbm_rd_valid``, ``hbm_rd_data``,
        ``hbm_rd_tag``, ``hbm_rd_last``)
      - ``clk_core``
      - 470, 0
      - -
-     - +67.2 (``hbm_rd_req_ready``)
-     - +17.8 (``hbm_rd_data[27]``)
+     - +45.8 (``hbm_rd_valid``)
+     - +23.6 (``hbm_rd_data[125]``)
    * - HBM outputs (the other ``hbm_*``)
      - ``clk_core``
      - -
      - 470, 0
-     - +100.9 (``hbm_wr_data[64]``)
-     - +52.1 (``hbm_rd_req_addr[5]``)
+     - +102.6 (``hbm_rd_ready``)
+     - +52.4 (``hbm_rd_req_addr[6]``)
    * - APB inputs
      - ``pclk``
      - 4,000, 0
      - -
-     - +5,076.5 (``apb_psel``)
-     - +22.0 (``apb_paddr[0]``)
+     - +5,491.3 (``apb_psel``)
+     - +21.4 (``apb_paddr[0]``)
    * - APB outputs
      - ``pclk``
      - -
      - 4,000, 0
-     - +5,645.0 (``apb_prdata[12]``)
-     - +81.1 (``apb_prdata[28]``)
+     - +5,661.0 (``apb_pslverr``)
+     - +46.7 (``apb_prdata[2]``)
    * - ``scan_in``, ``scan_out`` in functional mode
      - ``clk_core``
      - 376.4, 0 (40% of the period)
      - 376.4, 0
-     - +117.5 (``scan_in[8]``)
-     - +11.4 (``scan_in[4]``)
+     - +81.3 (``scan_in[9]``)
+     - +25.6 (``scan_in[8]``)
    * - ``scan_in``, ``scan_out`` in shift mode
      - ``scan_clk``
      - 4,000, 0
      - 4,000, 0
-     - +5,601.4 (``scan_in[1]``)
-     - +10.3 (``scan_in[4]``)
+     - +5,612.6 (``scan_in[1]``)
+     - +24.7 (``scan_in[8]``)
    * - ``core_rst_n``, ``presetn``
      - none
      - 0, and a 941 ps bound to the first synchronizer stage
      - -
-     - +362.1 (``core_rst_n``)
+     - +414.8 (``core_rst_n``)
      - not timed
 
+The functional setup figure of the scan inputs is the path of ``scan_in[9]`` into the first flop of the APB
+chain, a ``pclk`` flop, which the 941 ps crossing bound times. The worst path from a scan input to a
+``clk_core`` flop has +181.0 ps (``scan_in[1]``).
+
 In shift mode every port has 40% of the 10 ns period each way, and every port has more than 5 ns of setup
-slack at SS, apart from the resets on their 941 ps bound (+333.6 ps). The worst hold in shift at FF is the
-10.3 ps of ``scan_in[4]``.
+slack at SS, apart from the resets on their 941 ps bound (+387.0 ps). The worst hold in shift at FF is the
+19.0 ps of ``apb_paddr[0]``.
 
 Port clock latency
 ------------------
@@ -300,10 +308,10 @@ What each reset does alone is specified in the Wasat-VOQ interface note, section
 Scan
 ----
 
-The block has 24 scan chains of 485 or 486 flops (11,653 scan flops, run route-10), stitched by location,
+The block has 24 scan chains of 485 or 486 flops (11,653 scan flops, run route-12), stitched by location,
 from ``scan_in[n]`` to ``scan_out[n]``. The eight reset synchronizer flops and the ``apb_pready`` and
-``apb_pslverr`` flops have an asynchronous set or clear and are on no chain. One chain (``scan_in[8]`` in
-the reference database) starts in the APB flops on the ``pclk`` tree and passes through a lockup latch
+``apb_pslverr`` flops have an asynchronous set or clear and are on no chain. One chain (``scan_in[9]`` in
+run route-12) starts in the APB flops on the ``pclk`` tree and passes through a lockup latch
 (``scan_lockup_latch``) into ``clk_core`` flops, because nothing bounds the skew between the two trees.
 
 To shift, ``scan_mode`` and ``scan_en`` are both held high and ``scan_clk`` runs at 10 ns (100 MHz), the
@@ -340,35 +348,33 @@ into another slice's region after a reset of one side.
 Power and IR drop
 -----------------
 
-Signoff-5 gives 74.7 mW for the block, about 107 mA at 0.7 V, from the final netlist with extracted
-parasitics on the bench's workload run (``test=workload``) at 941 ps at the typical corner, with each SRAM
+The final sign-off run (signoff-7, ``make signoff`` on a clean clone of commit 700b5ae, whose routed design
+equals that of route-12) gives 74.8 mW for the block, about 107 mA at 0.7 V, from the final netlist with
+extracted parasitics on the bench's workload run (``test=workload``) at 941 ps at the typical corner, with each SRAM
 counted at 3 mW on top of its Liberty power. The workload offers a beat and a request every cycle over five
 phases (queues in turn at offset 16, queues in turn with 1 to 32 bytes, one hot queue in spill mode, and
 queues of one residue mod 4), with every queue holding a backlog in HBM, so it is a busy case rather than an
-average one. The sign-off's ir check on the reference database found the same 74.7 mW.
+average one.
 
-The static drop is computed at that power with ideal supplies at the 13 M7 pin shapes of each rail, and is
-limited to 3% of the supply per rail. That limit covers the whole path from the chip's supply to the cells,
-so the drop inside the block adds to the top level's own drop to the block's pins. The plan gives each level
-half of it, 1.5% (10.5 mV). The ir check of signoff-5 passed, and on the reference database it gives:
+The static drop is computed at that power with ideal supplies at the M7 pin shapes of each rail (12 for
+``VDD`` and 13 for ``VSS``), and is limited to 3% of the supply per rail. That limit covers the whole path
+from the chip's supply to the cells, so the drop inside the block adds to the top level's own drop to the
+block's pins. The plan gives each level half of it, 1.5% (10.5 mV). The ir check of signoff-7 gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst drop (mV, reference)
-     - Worst drop (% of 0.7 V, reference)
-     - Mean drop (mV, reference)
+     - Worst drop (mV)
+     - Worst drop (% of 0.7 V)
      - Limit
    * - ``VDD``
-     - 7.06
-     - 1.01
-     - 1.48
+     - 6.07
+     - 0.87
      - 3%
    * - ``VSS``
-     - 6.68
-     - 0.95
-     - 1.45
+     - 5.86
+     - 0.84
      - 3%
 
 Views

@@ -255,9 +255,10 @@ and the flow derives each one from the plan's boxes, so none is typed in twice:
   density, since they serve the pins' buffers and not the area.
 - The macro halos (2 um) and the 10 um channel mouths are set by the SRAM pin access and the five or so hold
   buffers that each SRAM input needs, which the outline does not change.
-- The power grid keeps its pitches (M5 5.4 um, M6 10.8 um, M7 21.6 um). The core holds 12 M7 pairs either way,
-  and the current density rises by 1.0% with the area, which moves the static drop by about as much. The
-  drop of each rail is measured by the sign-off and listed in the README.
+- The power grid keeps its pitches (M5 5.4 um, M6 10.8 um, M7 21.6 um). The narrower core holds 12 VDD and 13
+  VSS straps on M7 (13 of each before), and the current density rises by 2.0% with the smaller area, which
+  moves the static drop by about as much. The drop of each rail is measured by the sign-off and listed in
+  the README.
 
 ::
 

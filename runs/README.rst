@@ -185,4 +185,70 @@ Closing the first pass (RTL 2cbc43e, then 8ba8ac1):
 
 The record of these runs is `First full pass`_, and of mut-1 and gating-1 also `Mutants`_.
 
+Closure at the specification's outline (RTL 8ba8ac1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - route-11, signoff-6
+     - core for 54% from the measured growth (315274a)
+     - GDS; the whole sign-off was killed when memory ran out
+     - +40.3 (flow)
+     - -
+     - 0
+     - 0
+     - 12,150
+   * - s7-layout
+     - route-11, layout and timing checks alone
+     - sign-off without the function checks
+     - +51.2
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 12,150
+   * - mut-2, mut-3, mut-4
+     - main bench alone before and after the age-rule case, then with the gating bench
+     - sign-off mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - route-12, s8-elec
+     - scan enable tree repaired, port inverters kept (5646473)
+     - GDS, sign-off slack and electrical
+     - +45.8
+     - +4.9 (FF)
+     - 0
+     - 0
+     - -
+   * - s9-func
+     - route-12, bench, coverage and netlist simulation
+     - sign-off function checks
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - signoff-7, handoff-1, record-1
+     - clean clone of 700b5ae, empty build folder; route-12 rebuilt byte for byte
+     - GDS, ``make signoff`` (SIGNOFF PASS), ``make handoff``, figures recorded
+     - +45.8
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 12,208
+
+The record of these runs is `Closure at the specification's outline`_, and of mut-2 to mut-4 also `Mutants`_.
+
+.. _Closure at the specification's outline: closure.rst
+
 .. _First full pass: first_pass.rst

@@ -96,3 +96,105 @@ step keeps every buffer on a port net, but matched buffers only. It now keeps in
 
 In s7-layout the checks placement, size, structure, grid, macros, crossings, equiv, lvs, rtl, parasitics,
 slack, corners, power, ir, routing and drc passed.
+
+Sign-off (signoff-7)
+--------------------
+
+``make signoff NUM_CORES=8`` on a clean clone of commit 700b5ae, with an empty build folder, rebuilt the
+design from the RTL and gave SIGNOFF PASS (28 checks passed, 6 not applicable; runs/excerpts/signoff-7.txt),
+and the own checks passed (runs/excerpts/own-checks-signoff-7.txt). Its final DEF, netlist and GDS equal those
+of route-12 byte for byte. The GDS did so only after commit 700b5ae, which sets the dates that the merge writes
+into the library and each structure to zero: before it, two builds differed in those bytes alone. The record
+check passed against the figures of signoff-5 (all within 2%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-5 (route-10)
+     - signoff-7 (route-12)
+   * - Setup, func at SS
+     - +47.7 ps
+     - +45.8 ps
+   * - Hold at FF, func and shift
+     - +5.3 ps
+     - +4.9 ps
+   * - Hold at SS and TT, both modes
+     - not kept
+     - +18.1 ps, +10.0 ps
+   * - Static drop, VDD and VSS
+     - passed
+     - 0.87%, 0.84%
+   * - Power
+     - 74.7 mW
+     - 74.8 mW
+   * - Cell area (sign-off)
+     - 12,110 um2
+     - 12,208 um2
+   * - Die area
+     - 48,975 um2
+     - 48,052 um2
+   * - Wire length
+     - 1.093 m
+     - 1.111 m
+   * - Insertion, skew at SS (clock report)
+     - 279.4, 26.6 ps
+     - 294.2, 26.9 ps
+   * - Insertion, skew at FF
+     - 184.9, 22.1 ps
+     - 199.0, 29.9 ps
+
+The insertion grew by 11 ps at SS from route-11, in the ``gclk_mem`` region, whose deepest flop is at 294.2 ps
+against a region mean of 274.4 ps. Every clock target still passes, and each gate's latency is within 20 ps
+of the trunk plan. The full clock reports of this database at SS and FF are runs/excerpts/clock-report-SS.txt
+and clock-report-FF.txt, from the flow's own parasitics, which is how ``make signoff`` runs them.
+
+The figures of runs/signoff.csv were then renewed from the same clone (run record-1, ``--record`` with the
+checks bench, size, placement, routing, slack and power). The sign-off refuses ``--record`` together with
+``--release``, and the other recorded figures (exceptions, excepted and timed endpoints, the bound on the
+resets) are those of signoff-7 and of signoff-5 alike. Every value in the file now equals signoff-7's.
+
+Hand-off (handoff-1)
+--------------------
+
+``make handoff`` then built every view on the same clone in 72 s. Its model check timed a wrapper of each
+mode's model at SS and FF with the SDC views and agreed with the sign-off's worst port slacks within 3.5 ps at
+every interface (the APB inputs' hold in shift mode at SS, where the model lumps the long north-edge input wire
+into one capacitance). runs/excerpts/handoff-signoff-7.txt holds the tables and the checksum list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bytes
+     - sha256 (first 16 digits)
+   * - wasat_voq.gds
+     - 152,458,582
+     - 895d03f6b7bc6b26
+   * - wasat_voq.lef
+     - 258,279
+     - 75203d26b820a214
+   * - wasat_voq.v
+     - 17,300,025
+     - 6dd519ae2176a8d9
+   * - wasat_voq.pg.v
+     - 23,091,813
+     - 0728a8ccbe614055
+   * - wasat_voq_ss.spef, _tt.spef, _ff.spef (equal)
+     - 207,984,275
+     - 33faca23ea072e50
+   * - wasat_voq_func_ss.lib, _tt.lib, _ff.lib
+     - 3,142,547, 3,104,650, 3,093,442
+     - 9fbcabc0e8a06cfd, 5b7a2d1c907309cf, fb93ea983bb2c53f
+   * - wasat_voq_shift_ss.lib, _tt.lib, _ff.lib
+     - 3,234,111, 3,289,648, 3,252,167
+     - aa7059552ae40dd8, ea76eb8c214534a5, 8a05a0a882146d11
+   * - wasat_voq_func_ss.sdc, _tt.sdc, _ff.sdc
+     - 389,790, 389,732, 389,814
+     - f648d484937097dd, 98b10782c39259dd, 2847b7a369be70cb
+   * - wasat_voq_shift_ss.sdc, _tt.sdc, _ff.sdc
+     - 390,588, 391,857, 391,857
+     - 156386a56e60ea02, 392f595c129e56b0, 9bf4373cb43e6999
+
+The views were built once, on that clone. That they repeat is shown for the layout views only: the DEF,
+netlist and GDS that they are written from equal route-12's byte for byte.
