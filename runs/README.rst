@@ -247,6 +247,15 @@ Closure at the specification's outline (RTL 8ba8ac1):
      - 0
      - 12,208
 
+   * - release-1
+     - ``--release`` on the clone of signoff-7
+     - full sign-off at the release bars: fails mutants alone (main bench 25 of 30)
+     - +45.8
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 12,208
+
 The record of these runs is `Closure at the specification's outline`_, and of mut-2 to mut-4 also `Mutants`_.
 
 .. _Closure at the specification's outline: closure.rst

@@ -198,3 +198,21 @@ into one capacitance). runs/excerpts/handoff-signoff-7.txt holds the tables and 
 
 The views were built once, on that clone. That they repeat is shown for the layout views only: the DEF,
 netlist and GDS that they are written from equal route-12's byte for byte.
+
+Release (release-1)
+-------------------
+
+``signoff run signoff/wasat_voq.toml --release`` on the same clone, after the record, applied the release
+bars (runs/excerpts/release-1.txt). A release counts no extra bench, so the mutant check ran the main bench
+alone::
+
+    FAIL  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+        note: survivor 10 (all): rtl/voq_icg.sv:10: u_clock_ctrl.u_icg_in.test_enable inverted at pin SE of u_clock_ctrl.u_icg_out.u_cell
+        note: survivor 13 (all): rtl/wasat_voq.sv:276: 'drain_busy | spill_busy' stuck at 1 in 'drain_busy | spill_busy | refill_busy', in the logic of u_queue_state.busy_mem
+        note: survivor 14 (all): rtl/voq_clock_ctrl.sv:57: u_clock_ctrl.enable_out_q stuck at 1
+        note: survivor 26 (all): rtl/voq_queue_state.sv:186: u_queue_state.read_burst_match stuck at 0
+        note: survivor 32 (all): rtl/voq_refill.sv:205: u_refill.entry_full[2] stuck at 0 in '!entry_full[e]', in the logic of u_refill.capture_entry
+
+These are the survivors of mut-3, with the same causes (runs/mutants.rst). Release 1.0 is therefore not signed
+off. The design, the draw and the benches' other runs were left as they are.

@@ -161,3 +161,7 @@ The two survivors of the control draw change no output either:
 
 A release therefore cannot pass on this draw with the main bench alone. It needs the gating bench to count, or
 the two equivalences of the first draw to be proved by the sign-off.
+
+At the release (run release-1, ``--release`` on the clean clone of signoff-7), the main bench alone caught 25 of
+30 over all modules (bar 26) and 18 of 20 in control logic (bar 14), with the five survivors of mut-3. The
+release therefore fails on this check alone.
