@@ -72,8 +72,12 @@ handoff: handoff-inputs
 	@grep "^Abstract:" $(HANDOFF_WORK)/views.log
 
 # Parasitics
-# The sign-off's own extraction of each corner, which the models are also timed with.
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SIGNOFF)/parasitics/$(corner).spef $(HANDOFF)/$(DESIGN)_$(call lower,$(corner)).spef;)
+# The sign-off's own extraction of each corner, which the models are also timed with. The extraction
+# writes its run time into the header, so the copy carries an empty date and a rebuild gives the same bytes.
+	$(foreach corner,$(HANDOFF_CORNERS),sed '1,20s/^\*DATE .*/*DATE ""/' $(HANDOFF_SIGNOFF)/parasitics/$(corner).spef > $(HANDOFF)/$(DESIGN)_$(call lower,$(corner)).spef;)
+	@for view in $(HANDOFF)/*.spef; do \
+		test "$$(sed -n '1,20{/^\*DATE /p}' $$view)" = '*DATE ""' || { echo "Hand-off: no header date to clear in $$view"; exit 1; }; \
+	done
 
 # Timing models
 # One session a corner, since with several corners loaded every model gets the slow clock-to-output.
