@@ -165,3 +165,76 @@ the two equivalences of the first draw to be proved by the sign-off.
 At the release (run release-1, ``--release`` on the clean clone of signoff-7), the main bench alone caught 25 of
 30 over all modules (bar 26) and 18 of 20 in control logic (bar 14), with the five survivors of mut-3. The
 release therefore fails on this check alone.
+
+Patience for the undecided proofs
+---------------------------------
+
+The sign-off replaces a survivor once its proof shows that the mutant changes no output, and keeps one whose
+proof is undecided. In release-1 the proofs of survivors 26 and 32 (and of 104 and 106 in the control draw)
+ended with empty logs at their CPU limits, 20 s for the induction proof and 34 s for the property-directed
+proof, so they were undecided rather than refuted. The sign-off's ``patience`` setting multiplies its tools'
+time-outs. We reckoned what a whole run can afford: the undecided steps of the release draw (four proofs and
+seven set-aside analyses, 318 s of CPU at patience 1) would take at most 2,230 s at patience 7, which still
+ends inside the 3,380 to 3,670 s that the constraint checks take beside the mutant check in a whole run. CI's
+sign-off of the sources would grow by at most 32 minutes, well within its 180. The configuration sets 7 with
+that reckoning beside it.
+
+Run mut-5 is ``signoff run --only mutants`` on a clone of 0631601, the commit that sets it, run once
+(runs/excerpts/mut-5.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Patience
+     - All modules, main bench alone (bar 26)
+     - Control logic, main bench alone (bar 14)
+     - Check time
+   * - release-1
+     - 1
+     - 25 of 30
+     - 18 of 20
+     - 1,164 s (beside every other check)
+   * - mut-5
+     - 7
+     - 25 of 30
+     - 18 of 20
+     - 303 s (alone)
+
+Every proof command of mut-5 carries the same CPU limits as in release-1 (``prlimit --cpu=20`` for the
+induction proof and ``--cpu=34`` for the property-directed one), and the logs of survivors 26, 32, 104 and 106
+are empty again. The setting did not reach the proofs, so no proof was given more time, none was decided,
+and no mutant was replaced or redrawn. The check's own limits cannot be set from the configuration, and the
+command is not changed here. With the gating bench the check passes as before (28 of 30 and 18 of 20).
+
+Each survivor was given, in both runs, 34 s of CPU for the property-directed proof and 20 s for the
+induction proof:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Draw
+     - Proofs in mut-5
+   * - 26, ``read_burst_match`` stuck at 0
+     - all modules
+     - both undecided at 34 s and 20 s
+   * - 32, ``entry_full[2]`` stuck at 0
+     - all modules
+     - both undecided at 34 s and 20 s
+   * - 104, ``~entry_pending`` stuck at 1 in ``head_dead``
+     - control logic
+     - both undecided at 34 s and 20 s
+   * - 106, ``lookup_resolve`` stuck at 1
+     - control logic
+     - both undecided at 34 s and 20 s
+   * - 10, 13, 14, a regional gate held open
+     - all modules
+     - caught by the gating bench; with the main bench alone the combinational step finds a difference
+       at once (release-1)
+
+This is the fourth attempt on the release bar, after the directed cases, the probes of each survivor and the
+gating bench. The release bar stays unmet: the main bench alone catches 25 of 30 against 26. ``patience``
+stays at 7, since it was asked for with its reckoning, and it lengthens every other time-out of the
+sign-off seven times, so a real hang elsewhere would be found later. The whole sign-off's run time before and
+after is in the run table.

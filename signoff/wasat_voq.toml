@@ -1,10 +1,10 @@
 include = "signoff/wasat_voq.limits.toml"
 design = "designs/wasat_voq.json"
 
-# The mutant check's undecided steps (four proofs of 20 s CPU and seven set-aside analyses of 34 s in the
-# release draw, 318 s at patience 1) then take at most 2,230 s, so the check still ends within the 3,380 to
-# 3,670 s that the constraint checks take beside it in a whole run. CI's source sign-off grows by at most
-# 32 minutes, to about 43 of its 180.
+# Reckoned for the mutant check's undecided steps, four proofs of 20 s CPU and seven set-aside analyses of
+# 34 s in the release draw (318 s at patience 1). At 7 they would take at most 2,230 s, within the 3,380 to
+# 3,670 s that the constraint checks take beside them in a whole run, and CI's source sign-off would grow by
+# at most 32 minutes. In run mut-5 the proofs kept their 20 s and 34 s limits at this value.
 patience = 7
 
 # The build folder can be moved for a trial layout: signoff run ... -D build=FOLDER
