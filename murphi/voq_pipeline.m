@@ -8,6 +8,7 @@ const
   REGION : 3;                       -- bursts per queue region
   REGION_LIMIT : 1;                 -- REGION - 2
   BUFFER_DEPTH : 2;                 -- write buffer entries per bank
+  CHANNEL : 2;                      -- drain requests registered and not yet retired
   MAX_WAITING : 1;                  -- dequeue requests waiting per queue
   MAX_CELLS : 15;
   MAX_BYTE : 15;
@@ -27,8 +28,14 @@ type
   word_t : array [offset_t] of byte_t;
   head_slot_t : 0..HEAD_SLOTS-1;
   cell_count_t : 0..MAX_CELLS;
+  request_t : 0..CHANNEL-1;
   kind_t : enum { OP_WRITE, OP_MERGE };
   grant_t : enum { GRANT_NONE, GRANT_DRAIN, GRANT_MERGE, GRANT_WRITE };
+
+  -- Checker state only: the drain request whose cell a write belongs to,
+  -- that is, the oldest request registered after the write that reads its
+  -- word. The design never looks at it.
+  owner_t : array [request_t] of boolean;
 
   -- Bytes carry their stream position, counted from the first byte of the
   -- oldest cell that the drain has not read yet.
@@ -37,18 +44,22 @@ type
     q : queue_t;
     kind : kind_t;
     data : word_t;                  -- a merge keeps the word's undefined bytes
-    older : boolean;                -- issued before the drain request
+    young : boolean;
+    owner : owner_t;
   end;
 
   entry_t : record
     valid : boolean;
+    live : boolean;
     q : queue_t;
     data : word_t;
-    older : boolean;
+    young : boolean;
+    owner : owner_t;
   end;
 
   bank_state_t : record
     word : array [queue_t] of word_t;
+    word_owner : array [queue_t] of owner_t;
     merge : op_t;
     buffer : array [0..BUFFER_DEPTH-1] of entry_t;
   end;
@@ -104,7 +115,7 @@ var
   queue : array [queue_t] of queue_state_t;
   bank : array [bank_t] of bank_state_t;
   fill : beat_t;
-  drain : drain_t;
+  drain : array [request_t] of drain_t;   -- the channel, oldest first
   spill : spill_t;
   read_request : read_request_t;
 
@@ -117,6 +128,17 @@ var
 
 -- FILL STAGE VIEW
 
+-- The drain request registered at the last edge, if it is of queue q.
+function fresh_count(q : queue_t) : 0..2;
+begin
+  for k : request_t do
+    if drain[k].valid & drain[k].fresh & drain[k].q = q then
+      return drain[k].count;
+    end;
+  endfor;
+  return 0;
+end;
+
 -- The fill stage reads the queue state a cycle early and gets the last
 -- edge's fill update and drain release by forwarding. The refill's read
 -- issue is not forwarded, so ext_rd is seen a cycle late.
@@ -124,8 +146,8 @@ function view_tail_wr(q : queue_t) : count_t;
 var wr : count_t;
 begin
   wr := queue[q].tail_wr;
-  if SEEDED_BUG = 2 & drain.valid & drain.fresh & drain.q = q then
-    wr := wr + drain.count;
+  if SEEDED_BUG = 2 then
+    wr := wr + fresh_count(q);
   end;
   return wr;
 end;
@@ -137,7 +159,7 @@ begin
   if read_request.valid & read_request.fresh & read_request.q = q then
     region := region + 1;
   end;
-  if SEEDED_BUG = 2 & drain.valid & drain.fresh & drain.q = q & !drain.move then
+  if SEEDED_BUG = 2 & fresh_count(q) = 2 then
     region := region - 1;
   end;
   return region;
@@ -158,32 +180,43 @@ begin
     & view_region(fill.q) >= REGION_LIMIT;
 end;
 
-function fill_completes() : boolean;
+-- A beat at offset 0 starts a cell, and an overflow starts the next one.
+function fill_chooses() : boolean;
 begin
   return fill.valid & !fill_drops()
-    & queue[fill.q].fill_offset + fill.length >= CELL_BYTES;
+    & (queue[fill.q].fill_offset = 0
+       | queue[fill.q].fill_offset + fill.length > CELL_BYTES);
 end;
 
 -- A bank is free for a new cell of q when it holds neither a full cell nor
 -- the partial cell of q. A bank whose cell was released at registration
 -- counts as free before the drain has read it.
 function bank_free(q : queue_t; b : bank_t) : boolean;
-var wr : count_t;
+var full : count_t;
 begin
-  wr := queue[q].tail_wr;
-  for i : 0..TAIL_SLOTS do
-    if i <= wr then
-      if queue[q].slot_bank[i % TAIL_SLOTS] = b then
+  full := full_cells(queue[q].tail_wr);
+  for i : slot_t do
+    if i < full then
+      if queue[q].slot_bank[i] = b then
         return false;
       end;
     end;
   endfor;
-  if SEEDED_BUG = 2 & drain.valid & drain.fresh & drain.q = q then
-    for k : 0..1 do
-      if k < drain.count then
-        if drain.bank[k] = b then
-          return false;
-        end;
+  if queue[q].fill_offset != 0 then
+    if queue[q].slot_bank[queue[q].tail_wr % TAIL_SLOTS] = b then
+      return false;
+    end;
+  end;
+  if SEEDED_BUG = 2 then
+    for k : request_t do
+      if drain[k].valid & drain[k].fresh & drain[k].q = q then
+        for j : 0..1 do
+          if j < drain[k].count then
+            if drain[k].bank[j] = b then
+              return false;
+            end;
+          end;
+        endfor;
       end;
     endfor;
   end;
@@ -212,7 +245,7 @@ end;
 procedure update_choices();
 begin
   choices.banks := 0;
-  if fill_completes() then
+  if fill_chooses() then
     choices.banks := free_banks(fill.q);
   end;
   choices.requests := can_request(TEST_QUEUE);
@@ -280,6 +313,53 @@ begin
   entry.valid := false;
 end;
 
+procedure clear_owner(var owner : owner_t);
+begin
+  for k : request_t do
+    owner[k] := false;
+  endfor;
+end;
+
+-- A dead entry waits to leave the buffer and holds nothing of use.
+procedure kill_entry(var entry : entry_t);
+begin
+  entry.live := false;
+  undefine entry.data;
+  clear_owner(entry.owner);
+end;
+
+function owned(owner : owner_t) : boolean;
+begin
+  for k : request_t do
+    if owner[k] then
+      return true;
+    end;
+  endfor;
+  return false;
+end;
+
+-- Written before request k was registered, as far as k's word goes.
+function older_than(owner : owner_t; k : request_t) : boolean;
+begin
+  for i : request_t do
+    if i <= k & owner[i] then
+      return true;
+    end;
+  endfor;
+  return false;
+end;
+
+procedure shift_owner(var owner : owner_t; amount : 1..CHANNEL);
+begin
+  for k : request_t do
+    if k + amount < CHANNEL then
+      owner[k] := owner[k + amount];
+    else
+      owner[k] := false;
+    end;
+  endfor;
+end;
+
 -- RENAMING OF HEAD SLOTS
 
 procedure advance_head(q : queue_t);
@@ -292,10 +372,12 @@ begin
   queue[q].reads[HEAD_SLOTS-1] := false;
   queue[q].head_used := queue[q].head_used - 1;
 
-  if drain.valid & drain.q = q & drain.move then
-    assert drain.head_slot > 0 "head slot freed before its move";
-    drain.head_slot := drain.head_slot - 1;
-  end;
+  for k : request_t do
+    if drain[k].valid & drain[k].q = q & drain[k].move then
+      assert drain[k].head_slot > 0 "head slot freed before its move";
+      drain[k].head_slot := drain[k].head_slot - 1;
+    end;
+  endfor;
   if read_request.valid & read_request.q = q then
     assert read_request.slot > 0 "head slot freed before its read";
     read_request.slot := read_request.slot - 1;
@@ -304,46 +386,48 @@ end;
 
 -- RESET
 
-ruleset first_bank : bank_t do
-  startstate "reset"
-  begin
+startstate "reset"
+begin
+  for q : queue_t do
+    undefine queue[q];
+    queue[q].fill_offset := 0;
+    queue[q].tail_wr := 0;
+    queue[q].next_byte := 0;
+    queue[q].ext_alloc := 0;
+    queue[q].ext_wr := 0;
+    queue[q].head_used := 0;
+    for s : head_slot_t do
+      queue[q].head_valid[s] := false;
+      queue[q].reads[s] := false;
+    endfor;
+    queue[q].waiting := 0;
+    queue[q].unrequested := 0;
+    queue[q].cells := 0;
+  endfor;
+
+  for b : bank_t do
+    undefine bank[b];
     for q : queue_t do
-      undefine queue[q];
-      queue[q].fill_offset := 0;
-      queue[q].tail_wr := 0;
-      queue[q].slot_bank[0] := first_bank;
-      queue[q].next_byte := 0;
-      queue[q].ext_alloc := 0;
-      queue[q].ext_wr := 0;
-      queue[q].head_used := 0;
-      for s : head_slot_t do
-        queue[q].head_valid[s] := false;
-        queue[q].reads[s] := false;
-      endfor;
-      queue[q].waiting := 0;
-      queue[q].unrequested := 0;
-      queue[q].cells := 0;
+      clear_owner(bank[b].word_owner[q]);
     endfor;
-
-    for b : bank_t do
-      undefine bank[b];
-      clear_op(bank[b].merge);
-      for e : 0..BUFFER_DEPTH-1 do
-        clear_entry(bank[b].buffer[e]);
-      endfor;
+    clear_op(bank[b].merge);
+    for e : 0..BUFFER_DEPTH-1 do
+      clear_entry(bank[b].buffer[e]);
     endfor;
+  endfor;
 
-    undefine fill;
-    fill.valid := false;
-    undefine drain;
-    drain.valid := false;
-    undefine spill;
-    spill.valid := false;
-    undefine read_request;
-    read_request.valid := false;
-    update_choices();
-  end;
-endruleset;
+  undefine fill;
+  fill.valid := false;
+  for k : request_t do
+    undefine drain[k];
+    drain[k].valid := false;
+  endfor;
+  undefine spill;
+  spill.valid := false;
+  undefine read_request;
+  read_request.valid := false;
+  update_choices();
+end;
 
 -- ONE CLOCK CYCLE
 
@@ -359,34 +443,47 @@ var
   old_queue : array [queue_t] of queue_state_t;
   old_bank : array [bank_t] of bank_state_t;
   old_fill : beat_t;
-  old_drain : drain_t;
+  old_drain : array [request_t] of drain_t;
   old_spill : spill_t;
   old_read_request : read_request_t;
+  old_count : 0..CHANNEL;
 
   new_beat : beat_t;
   index : 0..2+QUEUES*HEAD_SLOTS;
 
-  drain_pending : boolean;
-  drain_cell : 0..1;
-  drain_word : queue_t;
+  active : boolean;
+  active_k : request_t;
+  active_j : 0..1;
+  active_q : queue_t;
+  ahead : 0..2*CHANNEL;
+  used : 0..BUFFER_DEPTH;
+  write_index : 0..BUFFER_DEPTH;
+  blocked : boolean;
+  forced : boolean;
+  head_dead : boolean;
+  pop : boolean;
   drain_blocked : boolean;
   drain_source : 0..BUFFER_DEPTH;
+  drain_granted : boolean;
+  drain_needs_bank : boolean;
   merge_source : 0..BUFFER_DEPTH;
   merge_needs_bank : boolean;
-  write_blocked : boolean;
-  buffer_full : boolean;
   grant : grant_t;
   captured : word_t;
+  source_owner : owner_t;
   result : word_t;
   merge_done : boolean;
-  used : 0..BUFFER_DEPTH;
   op : op_t;
+  waits : array [bank_t] of array [queue_t] of boolean;
 
   all_captured : boolean;
+  retired : 0..CHANNEL;
   amount : 0..2*CELL_BYTES;
 
   picked : boolean;
   pick_q : queue_t;
+  pick_k : request_t;
+  spill_queued : boolean;
   full : count_t;
   move_ok : boolean;
   spill_ok : boolean;
@@ -414,7 +511,7 @@ begin
   fill_drop := fill_drops();
   have_new_bank := false;
   undefine new_bank;
-  if fill_completes() then
+  if fill_chooses() then
     index := 0;
     for b : bank_t do
       if bank_free(fill.q, b) then
@@ -433,6 +530,12 @@ begin
   old_drain := drain;
   old_spill := spill;
   old_read_request := read_request;
+  old_count := 0;
+  for k : request_t do
+    if old_drain[k].valid then
+      old_count := old_count + 1;
+    end;
+  endfor;
 
   -- ENVIRONMENT INPUTS
 
@@ -454,43 +557,87 @@ begin
 
   -- TAIL BANKS
 
-  -- Each bank serves the drain read first, then the merge read, then the
-  -- oldest buffered write, except that a full write buffer writes first.
-  -- A read that finds its word in the write buffer takes it from there and
-  -- uses no bank cycle.
+  -- Each bank serves a full write buffer first, then the drain read, then
+  -- the merge read, then the oldest writable entry. A read that finds its
+  -- word in the write buffer takes it from there and uses no bank cycle.
   for b : bank_t do
-    drain_pending := false;
-    undefine drain_cell;
-    undefine drain_word;
-    if old_drain.valid then
-      for k : 0..1 do
-        if k < old_drain.count then
-          if !old_drain.captured[k] & old_drain.bank[k] = b then
-            drain_pending := true;
-            drain_cell := k;
-            drain_word := old_drain.q;
+
+    -- oldest drain read of this bank
+    active := false;
+    undefine active_k;
+    undefine active_j;
+    undefine active_q;
+    for k : request_t do
+      if old_drain[k].valid then
+        for j : 0..1 do
+          if j < old_drain[k].count then
+            if !active & !old_drain[k].captured[j] & old_drain[k].bank[j] = b then
+              active := true;
+              active_k := k;
+              active_j := j;
+              active_q := old_drain[k].q;
+            end;
           end;
+        endfor;
+      end;
+    endfor;
+
+    -- buffer status
+    used := 0;
+    write_index := BUFFER_DEPTH;
+    for e : 0..BUFFER_DEPTH-1 do
+      if old_bank[b].buffer[e].valid then
+        used := used + 1;
+        blocked := false;
+        for i : 0..BUFFER_DEPTH-1 do
+          if i < e then
+            if old_bank[b].buffer[i].live & old_bank[b].buffer[i].q = old_bank[b].buffer[e].q then
+              blocked := true;
+            end;
+          end;
+        endfor;
+        if write_index = BUFFER_DEPTH & old_bank[b].buffer[e].live
+           & !old_bank[b].buffer[e].young & !blocked then
+          write_index := e;
         end;
-      endfor;
-    end;
+      end;
+    endfor;
+    forced := used = BUFFER_DEPTH & write_index != BUFFER_DEPTH;
+    head_dead := old_bank[b].buffer[0].valid & !old_bank[b].buffer[0].live
+      & !old_bank[b].buffer[0].young;
 
     -- The drain read waits while an older beat still has to merge into its
-    -- word, because the state already counts that cell as full.
+    -- word, because the state already counts that cell as full. It neither
+    -- forwards from a young entry nor waits for a young merge.
     drain_blocked := false;
     drain_source := BUFFER_DEPTH;
-    if drain_pending then
+    drain_granted := false;
+    drain_needs_bank := false;
+    if active then
       if SEEDED_BUG != 1 & old_bank[b].merge.valid then
-        if old_bank[b].merge.q = drain_word & old_bank[b].merge.older then
+        if old_bank[b].merge.q = active_q & !old_bank[b].merge.young then
           drain_blocked := true;
         end;
       end;
       for e : 0..BUFFER_DEPTH-1 do
         if old_bank[b].buffer[e].valid then
-          if old_bank[b].buffer[e].q = drain_word & old_bank[b].buffer[e].older then
+          if old_bank[b].buffer[e].live & !old_bank[b].buffer[e].young
+             & old_bank[b].buffer[e].q = active_q then
             drain_source := e;
           end;
         end;
       endfor;
+
+      -- The slot of a head taken by a forced write is refilled at this
+      -- edge, so a read of that head waits and takes the bank a cycle later.
+      if drain_blocked then
+        drain_granted := false;
+      elsif drain_source != BUFFER_DEPTH then
+        drain_granted := !(forced & write_index = 0 & drain_source = 0);
+      else
+        drain_needs_bank := true;
+        drain_granted := !forced;
+      end;
     end;
 
     merge_source := BUFFER_DEPTH;
@@ -498,7 +645,7 @@ begin
     if old_bank[b].merge.valid & old_bank[b].merge.kind = OP_MERGE then
       for e : 0..BUFFER_DEPTH-1 do
         if old_bank[b].buffer[e].valid then
-          if old_bank[b].buffer[e].q = old_bank[b].merge.q then
+          if old_bank[b].buffer[e].live & old_bank[b].buffer[e].q = old_bank[b].merge.q then
             merge_source := e;
           end;
         end;
@@ -506,68 +653,82 @@ begin
       merge_needs_bank := merge_source = BUFFER_DEPTH;
     end;
 
-    -- A write never passes an older drain read of its word.
-    write_blocked := false;
-    if old_bank[b].buffer[0].valid & drain_pending then
-      if old_bank[b].buffer[0].q = drain_word & !old_bank[b].buffer[0].older then
-        write_blocked := true;
-      end;
-    end;
-    buffer_full := old_bank[b].buffer[BUFFER_DEPTH-1].valid;
-
     grant := GRANT_NONE;
-    if buffer_full & !write_blocked then
+    if forced then
       grant := GRANT_WRITE;
-    elsif drain_pending & !drain_blocked & drain_source = BUFFER_DEPTH then
+    elsif drain_needs_bank then
       grant := GRANT_DRAIN;
     elsif merge_needs_bank then
       grant := GRANT_MERGE;
-    elsif old_bank[b].buffer[0].valid & !write_blocked then
+    elsif write_index != BUFFER_DEPTH then
       grant := GRANT_WRITE;
     end;
 
     -- drain read
-    if drain_pending & !drain_blocked
-       & (drain_source != BUFFER_DEPTH | grant = GRANT_DRAIN) then
+    if drain_granted then
       if drain_source != BUFFER_DEPTH then
         captured := old_bank[b].buffer[drain_source].data;
+        source_owner := old_bank[b].buffer[drain_source].owner;
       else
-        captured := old_bank[b].word[drain_word];
+        captured := old_bank[b].word[active_q];
+        source_owner := old_bank[b].word_owner[active_q];
       end;
+
+      for e : 0..BUFFER_DEPTH-1 do
+        if old_bank[b].buffer[e].valid & (drain_source = BUFFER_DEPTH | e > drain_source) then
+          assert !(old_bank[b].buffer[e].q = active_q & old_bank[b].buffer[e].owner[active_k])
+            "drain read skips an older write of its word";
+        end;
+      endfor;
+      if old_bank[b].merge.valid then
+        assert !(old_bank[b].merge.q = active_q & old_bank[b].merge.owner[active_k])
+          "drain read skips an older write of its word";
+      end;
+      assert source_owner[active_k] "drain read takes a write from outside its cell";
+
+      ahead := 0;
+      for k : request_t do
+        if k < active_k & old_drain[k].valid & old_drain[k].q = active_q then
+          ahead := ahead + old_drain[k].count;
+        end;
+      endfor;
       for p : offset_t do
         assert !isundefined(captured[p])
-          & captured[p] = CELL_BYTES * drain_cell + p
+          & captured[p] = CELL_BYTES * (ahead + active_j) + p
           "drained cell differs from the byte stream";
       endfor;
-      drain.captured[drain_cell] := true;
+      drain[active_k].captured[active_j] := true;
     end;
 
     -- buffered write
-    used := 0;
-    for e : 0..BUFFER_DEPTH-1 do
-      if old_bank[b].buffer[e].valid then
-        used := used + 1;
-      end;
-    endfor;
+    pop := head_dead;
     if grant = GRANT_WRITE then
-      if drain_pending then
-        assert !(old_bank[b].buffer[0].q = drain_word & !old_bank[b].buffer[0].older)
-          "write overtakes an older drain read of its word";
-      end;
-      bank[b].word[old_bank[b].buffer[0].q] := old_bank[b].buffer[0].data;
-      for e : 0..BUFFER_DEPTH-1 do
-        if e + 1 < BUFFER_DEPTH then
-          bank[b].buffer[e] := old_bank[b].buffer[e+1];
+      for k : request_t do
+        if old_drain[k].valid then
+          for j : 0..1 do
+            if j < old_drain[k].count then
+              if !old_drain[k].captured[j] & old_drain[k].bank[j] = b
+                 & old_drain[k].q = old_bank[b].buffer[write_index].q then
+                assert older_than(old_bank[b].buffer[write_index].owner, k)
+                  "write overtakes an older drain read of its word";
+              end;
+            end;
+          endfor;
         end;
       endfor;
-      clear_entry(bank[b].buffer[BUFFER_DEPTH-1]);
-      used := used - 1;
+      bank[b].word[old_bank[b].buffer[write_index].q] := old_bank[b].buffer[write_index].data;
+      bank[b].word_owner[old_bank[b].buffer[write_index].q] := old_bank[b].buffer[write_index].owner;
+      if write_index = 0 then
+        pop := true;
+      else
+        kill_entry(bank[b].buffer[write_index]);
+      end;
     end;
 
-    -- merge unit
+    -- merge unit, from the buffer as it was, into the buffer as it is now
     op := old_bank[b].merge;
     merge_done := false;
-    if op.valid & used < BUFFER_DEPTH then
+    if op.valid then
       if op.kind = OP_WRITE then
         result := op.data;
         merge_done := true;
@@ -579,25 +740,74 @@ begin
         merge_done := true;
       end;
     end;
+    if pop then
+      used := used - 1;
+    end;
+    merge_done := merge_done & used < BUFFER_DEPTH;
+
+    -- The merged entry holds every byte of its source, so the source is
+    -- not written.
+    if merge_done & op.kind = OP_MERGE & merge_source != BUFFER_DEPTH then
+      kill_entry(bank[b].buffer[merge_source]);
+    end;
+
+    if pop then
+      for e : 0..BUFFER_DEPTH-2 do
+        bank[b].buffer[e] := bank[b].buffer[e+1];
+      endfor;
+      clear_entry(bank[b].buffer[BUFFER_DEPTH-1]);
+    end;
+
     if merge_done then
       bank[b].buffer[used].valid := true;
+      bank[b].buffer[used].live := true;
       bank[b].buffer[used].q := op.q;
       bank[b].buffer[used].data := result;
-      bank[b].buffer[used].older := op.older;
+      bank[b].buffer[used].young := op.young;
+      bank[b].buffer[used].owner := op.owner;
       clear_op(bank[b].merge);
     end;
 
     -- Once read by the drain, the old cell's bytes are dead wherever they
-    -- are still held.
-    if drain_pending & drain.captured[drain_cell] then
-      undefine bank[b].word[drain_word];
+    -- are still held, except in young entries.
+    if drain_granted then
+      undefine bank[b].word[active_q];
+      clear_owner(bank[b].word_owner[active_q]);
       for e : 0..BUFFER_DEPTH-1 do
         if bank[b].buffer[e].valid then
-          if bank[b].buffer[e].q = drain_word & bank[b].buffer[e].older then
-            undefine bank[b].buffer[e].data;
+          if bank[b].buffer[e].q = active_q & !bank[b].buffer[e].young then
+            kill_entry(bank[b].buffer[e]);
           end;
         end;
       endfor;
+    end;
+
+    -- An entry stays young while any read of its word waits on this bank.
+    for qq : queue_t do
+      waits[b][qq] := false;
+    endfor;
+    for k : request_t do
+      if old_drain[k].valid then
+        for j : 0..1 do
+          if j < old_drain[k].count then
+            if !drain[k].captured[j] & old_drain[k].bank[j] = b then
+              waits[b][old_drain[k].q] := true;
+            end;
+          end;
+        endfor;
+      end;
+    endfor;
+    for e : 0..BUFFER_DEPTH-1 do
+      if bank[b].buffer[e].valid then
+        if !waits[b][bank[b].buffer[e].q] then
+          bank[b].buffer[e].young := false;
+        end;
+      end;
+    endfor;
+    if bank[b].merge.valid then
+      if !waits[b][bank[b].merge.q] then
+        bank[b].merge.young := false;
+      end;
     end;
   endfor;
 
@@ -617,39 +827,76 @@ begin
 
   -- DRAIN COMPLETION
 
-  drain.fresh := false;
-  if old_drain.valid then
-    all_captured := true;
-    for k : 0..1 do
-      if k < old_drain.count then
-        if !drain.captured[k] then
-          all_captured := false;
+  -- Requests retire in order, once all their cells are read.
+  retired := 0;
+  for k : request_t do
+    drain[k].fresh := false;
+    if old_drain[k].valid & retired = k then
+      all_captured := true;
+      for j : 0..1 do
+        if j < old_drain[k].count then
+          if !drain[k].captured[j] then
+            all_captured := false;
+          end;
+        end;
+      endfor;
+      if all_captured then
+        retired := retired + 1;
+        amount := CELL_BYTES * old_drain[k].count;
+        shift_queue(old_drain[k].q, amount);
+        if old_drain[k].move then
+          queue[old_drain[k].q].head_valid[drain[k].head_slot] := true;
+        else
+          assert !spill.valid "spill buffer busy";
+          spill.valid := true;
+          spill.q := old_drain[k].q;
+          spill.beats := 2;
         end;
       end;
-    endfor;
-    if all_captured then
-      amount := CELL_BYTES * old_drain.count;
-      shift_queue(old_drain.q, amount);
-      if old_drain.move then
-        queue[old_drain.q].head_valid[old_drain.head_slot] := true;
-      else
-        assert !spill.valid "spill buffer busy";
-        spill.valid := true;
-        spill.q := old_drain.q;
-        spill.beats := 2;
-      end;
-      undefine drain;
-      drain.valid := false;
     end;
+  endfor;
+
+  if retired > 0 then
+    for k : request_t do
+      if k + retired < CHANNEL then
+        drain[k] := drain[k + retired];
+      else
+        undefine drain[k];
+        drain[k].valid := false;
+      end;
+    endfor;
+    for b : bank_t do
+      for qq : queue_t do
+        shift_owner(bank[b].word_owner[qq], retired);
+      endfor;
+      if bank[b].merge.valid then
+        shift_owner(bank[b].merge.owner, retired);
+      end;
+      for e : 0..BUFFER_DEPTH-1 do
+        if bank[b].buffer[e].valid then
+          shift_owner(bank[b].buffer[e].owner, retired);
+        end;
+      endfor;
+    endfor;
   end;
 
   -- DRAIN DECISION
 
-  -- The drain decides from the state written at the last edge. A queue
-  -- with a waiting miss goes first, then the queue under test.
+  -- The drain decides from the state written at the last edge, and sees
+  -- the channel's read side as it was then. A queue with a waiting miss
+  -- goes first, then the queue under test. The HBM write port holds one
+  -- burst, so a spill waits while another is in the channel or the port.
+  spill_queued := spill.valid;
+  for k : request_t do
+    if drain[k].valid & !drain[k].move then
+      spill_queued := true;
+    end;
+  endfor;
+
   picked := false;
   undefine pick_q;
-  if !drain.valid then
+  undefine pick_k;
+  if old_count < CHANNEL then
     best := 0;
     for qq : queue_t do
       full := full_cells(old_queue[qq].tail_wr);
@@ -657,7 +904,7 @@ begin
         & old_queue[qq].head_used < HEAD_SLOTS;
       spill_ok := !move_ok & full >= 2
         & old_queue[qq].ext_alloc < REGION_LIMIT
-        & !spill.valid;
+        & !spill_queued;
       if (move_ok & full >= 1) | spill_ok then
         rank := 1;
         if old_queue[qq].waiting > 0 & !old_queue[qq].head_valid[0] then
@@ -673,40 +920,54 @@ begin
   end;
 
   if picked then
-    full := full_cells(old_queue[pick_q].tail_wr);
-    drain.valid := true;
-    drain.q := pick_q;
-    drain.move := old_queue[pick_q].ext_alloc = 0
+    pick_k := old_count - retired;
+    drain[pick_k].valid := true;
+    drain[pick_k].q := pick_q;
+    drain[pick_k].move := old_queue[pick_q].ext_alloc = 0
       & old_queue[pick_q].head_used < HEAD_SLOTS;
-    if drain.move then
-      drain.count := 1;
-      drain.head_slot := old_queue[pick_q].head_used;
+    if drain[pick_k].move then
+      drain[pick_k].count := 1;
+      drain[pick_k].head_slot := old_queue[pick_q].head_used;
       queue[pick_q].head_used := queue[pick_q].head_used + 1;
     else
-      drain.count := 2;
+      drain[pick_k].count := 2;
       queue[pick_q].ext_alloc := queue[pick_q].ext_alloc + 1;
     end;
-    for k : 0..1 do
-      if k < drain.count then
-        drain.bank[k] := old_queue[pick_q].slot_bank[k];
+    for j : 0..1 do
+      if j < drain[pick_k].count then
+        drain[pick_k].bank[j] := old_queue[pick_q].slot_bank[j];
       end;
-      drain.captured[k] := false;
+      drain[pick_k].captured[j] := false;
     endfor;
-    drain.fresh := true;
-  end;
+    drain[pick_k].fresh := true;
 
-  -- Everything already in the merge units and write buffers is older than
-  -- a drain request registered at this edge.
-  for b : bank_t do
-    if bank[b].merge.valid then
-      bank[b].merge.older := drain.valid & (bank[b].merge.older | picked);
-    end;
-    for e : 0..BUFFER_DEPTH-1 do
-      if bank[b].buffer[e].valid then
-        bank[b].buffer[e].older := drain.valid & (bank[b].buffer[e].older | picked);
+    -- Every write of the word already in a merge unit, a write buffer or
+    -- the bank, and not claimed by an older request, is older than this one.
+    for j : 0..1 do
+      if j < drain[pick_k].count then
+        for b : bank_t do
+          if b = drain[pick_k].bank[j] then
+            if !owned(bank[b].word_owner[pick_q]) then
+              bank[b].word_owner[pick_q][pick_k] := true;
+            end;
+            if bank[b].merge.valid then
+              if bank[b].merge.q = pick_q & !owned(bank[b].merge.owner) then
+                bank[b].merge.owner[pick_k] := true;
+              end;
+            end;
+            for e : 0..BUFFER_DEPTH-1 do
+              if bank[b].buffer[e].valid then
+                if bank[b].buffer[e].live & bank[b].buffer[e].q = pick_q
+                   & !owned(bank[b].buffer[e].owner) then
+                  bank[b].buffer[e].owner[pick_k] := true;
+                end;
+              end;
+            endfor;
+          end;
+        endfor;
       end;
     endfor;
-  endfor;
+  end;
 
   -- FILL STAGE
 
@@ -717,8 +978,12 @@ begin
     f := old_queue[q].fill_offset;
     wr := old_queue[q].tail_wr;
     view_wr := wr;
-    if SEEDED_BUG = 2 & old_drain.valid & old_drain.fresh & old_drain.q = q then
-      view_wr := view_wr + old_drain.count;
+    if SEEDED_BUG = 2 then
+      for k : request_t do
+        if old_drain[k].valid & old_drain[k].fresh & old_drain[k].q = q then
+          view_wr := view_wr + old_drain[k].count;
+        end;
+      endfor;
     end;
 
     if fill_drop then
@@ -735,71 +1000,115 @@ begin
         assert wr = TAIL_SLOTS - 1 "beat stalled on a tail slot that the drain had released";
       end;
 
-      partial_bank := old_queue[q].slot_bank[wr % TAIL_SLOTS];
-      if completes & !have_new_bank then
-        new_bank := old_queue[q].slot_bank[(wr + 1) % TAIL_SLOTS];
+      -- A merge waits while the newest write of its word is young, because
+      -- the bank still holds the drained cell.
+      undefine partial_bank;
+      if f != 0 then
+        partial_bank := old_queue[q].slot_bank[wr % TAIL_SLOTS];
+        if bank[partial_bank].merge.valid then
+          stall := true;
+        end;
+        if old_bank[partial_bank].merge.valid then
+          if old_bank[partial_bank].merge.q = q & old_bank[partial_bank].merge.young then
+            stall := true;
+          end;
+        end;
+        for e : 0..BUFFER_DEPTH-1 do
+          if old_bank[partial_bank].buffer[e].valid then
+            if old_bank[partial_bank].buffer[e].q = q & old_bank[partial_bank].buffer[e].young then
+              stall := true;
+            end;
+          end;
+        endfor;
       end;
-
-      if bank[partial_bank].merge.valid then
-        stall := true;
-      end;
-      if overflow then
-        if bank[new_bank].merge.valid then
+      if f = 0 | overflow then
+        if !have_new_bank then
+          assert stall "no free bank for a new tail cell";
+        elsif bank[new_bank].merge.valid then
           stall := true;
         end;
       end;
 
       if !stall then
         fill_leaves := true;
-        for i : 0..TAIL_SLOTS-1 do
-          if i < wr then
-            assert old_queue[q].slot_bank[i] != partial_bank
-              "beat written into an undrained full cell";
-          end;
-        endfor;
-
         assert queue[q].next_byte + n <= MAX_BYTE "model bound on bytes";
         first_byte := queue[q].next_byte;
+
         undefine op;
         op.valid := true;
         op.q := q;
-        op.older := false;
+        clear_owner(op.owner);
         if f = 0 then
+          for i : slot_t do
+            if i < wr then
+              assert old_queue[q].slot_bank[i] != new_bank
+                "new tail cell placed on an undrained cell";
+            end;
+          endfor;
           op.kind := OP_WRITE;
           for p : offset_t do
             if p < n then
               op.data[p] := first_byte + p;
             end;
           endfor;
+          op.young := waits[new_bank][q];
+          if picked & pick_q = q then
+            for j : 0..1 do
+              if j < drain[pick_k].count then
+                if drain[pick_k].bank[j] = new_bank then
+                  op.owner[pick_k] := true;
+                end;
+              end;
+            endfor;
+          end;
+          bank[new_bank].merge := op;
+          queue[q].slot_bank[wr % TAIL_SLOTS] := new_bank;
         else
-          op.kind := OP_MERGE;
-          op.data[1] := first_byte;
-        end;
-        bank[partial_bank].merge := op;
-
-        if completes then
-          for i : 0..TAIL_SLOTS-1 do
-            if i <= wr then
-              assert old_queue[q].slot_bank[i % TAIL_SLOTS] != new_bank
-                "new tail cell placed on an undrained cell";
+          for i : slot_t do
+            if i < wr then
+              assert old_queue[q].slot_bank[i] != partial_bank
+                "beat written into an undrained full cell";
             end;
           endfor;
+          op.kind := OP_MERGE;
+          op.data[1] := first_byte;
+          op.young := waits[partial_bank][q];
+          if picked & pick_q = q then
+            for j : 0..1 do
+              if j < drain[pick_k].count then
+                if drain[pick_k].bank[j] = partial_bank then
+                  op.owner[pick_k] := true;
+                end;
+              end;
+            endfor;
+          end;
+          bank[partial_bank].merge := op;
+        end;
+
+        if completes then
           assert wr < TAIL_SLOTS "tail count overflow";
           queue[q].tail_wr := wr + 1;
-          queue[q].slot_bank[(wr + 1) % TAIL_SLOTS] := new_bank;
           assert queue[q].cells < MAX_CELLS "model bound on live cells";
           queue[q].cells := queue[q].cells + 1;
           queue[q].unrequested := queue[q].unrequested + 1;
         end;
 
         if overflow then
+          for i : slot_t do
+            if i <= wr then
+              assert old_queue[q].slot_bank[i] != new_bank
+                "new tail cell placed on an undrained cell";
+            end;
+          endfor;
           undefine op;
           op.valid := true;
           op.q := q;
-          op.older := false;
           op.kind := OP_WRITE;
           op.data[0] := first_byte + 1;
+          op.young := waits[new_bank][q];
+          clear_owner(op.owner);
           bank[new_bank].merge := op;
+          queue[q].slot_bank[(wr + 1) % TAIL_SLOTS] := new_bank;
         end;
 
         queue[q].fill_offset := (f + n) % CELL_BYTES;
@@ -811,17 +1120,17 @@ begin
   -- A released slot leaves the tail at the edge that registers the drain.
   if picked then
     for i : 0..TAIL_SLOTS-1 do
-      if i + drain.count < TAIL_SLOTS then
-        if isundefined(queue[pick_q].slot_bank[i + drain.count]) then
+      if i + drain[pick_k].count < TAIL_SLOTS then
+        if isundefined(queue[pick_q].slot_bank[i + drain[pick_k].count]) then
           undefine queue[pick_q].slot_bank[i];
         else
-          queue[pick_q].slot_bank[i] := queue[pick_q].slot_bank[i + drain.count];
+          queue[pick_q].slot_bank[i] := queue[pick_q].slot_bank[i + drain[pick_k].count];
         end;
       else
         undefine queue[pick_q].slot_bank[i];
       end;
     endfor;
-    queue[pick_q].tail_wr := queue[pick_q].tail_wr - drain.count;
+    queue[pick_q].tail_wr := queue[pick_q].tail_wr - drain[pick_k].count;
   end;
 
   -- PORT

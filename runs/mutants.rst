@@ -235,6 +235,6 @@ induction proof:
 
 This is the fourth attempt on the release bar, after the directed cases, the probes of each survivor and the
 gating bench. The release bar stays unmet: the main bench alone catches 25 of 30 against 26. ``patience``
-stays at 7, since it was asked for with its reckoning, and it lengthens every other time-out of the
-sign-off seven times, so a real hang elsewhere would be found later. The whole sign-off's run time before and
+stays at 7 as reckoned. It lengthens every other time-out of the sign-off seven times, so a real hang
+elsewhere would be found later. The whole sign-off's run time before and
 after is in the run table.
