@@ -76,7 +76,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
       "+test=apb",
       "+test=murphi +cases=region_full,move_rule,refill_rule,hit_order",
-      "+test=murphi +cases=drain_merge,release_forward,boundary_beat,age_rule",
+      "+test=murphi +cases=drain_merge,release_forward,boundary_beat,age_rule,young_second",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

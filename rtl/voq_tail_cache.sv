@@ -57,7 +57,8 @@ module voq_tail_cache #(
     logic [3:0][BUFFER_DEPTH-1:0]              entry_used;
     logic [3:0][BUFFER_DEPTH-1:0]              entry_live;     // cleared when the drain has taken the word
     logic [3:0][BUFFER_DEPTH-1:0]              entry_pending;
-    logic [3:0][BUFFER_DEPTH-1:0]              entry_young;    // written after a drain read of its word that has not issued
+    logic [3:0][BUFFER_DEPTH-1:0][1:0]         entry_young_to; // by request channel entry, whose read of the word has not issued
+    logic [3:0][BUFFER_DEPTH-1:0]              entry_young;
     logic [3:0][BUFFER_DEPTH-1:0][5:0]         entry_word;
     logic [3:0][BUFFER_DEPTH-1:0][4:0]         entry_start;
     logic [3:0][BUFFER_DEPTH-1:0][5:0]         entry_end;
@@ -92,8 +93,8 @@ module voq_tail_cache #(
     logic [3:0]                                token_granted;
     logic [1:0]                                entry_done;
     logic [1:0]                                retire_count;
-    logic [3:0][BUFFER_DEPTH-1:0]              young_hold;
-    logic [3:0]                                waiting_read;
+    logic [3:0][BUFFER_DEPTH-1:0][1:0]         young_hold;     // by request channel entry
+    logic [3:0][1:0]                           waiting_read;   // by request channel entry
     logic [3:0]                                capture_forward;
     logic [3:0][INDEX_BITS-1:0]                capture_source;
 
@@ -118,6 +119,15 @@ module voq_tail_cache #(
     logic [3:0]                                bank_grant;
     logic [255:0]                              source_data;
     logic [255:0]                              merged_data;
+
+    // Young against any request
+    always_comb begin
+        for (int b = 0; b < 4; b++) begin
+            for (int e = 0; e < BUFFER_DEPTH; e++) begin
+                entry_young[b][e] = entry_young_to[b][e] != '0;
+            end
+        end
+    end
 
     function automatic logic entry_complete(input logic [1:0] bank, input logic [INDEX_BITS-1:0] index);
         return ~entry_pending[bank][index] | (fill_valid[bank] & (fill_index[bank] == index));
@@ -176,8 +186,10 @@ module voq_tail_cache #(
     // Every request that the drain has registered is visible here from the
     // next cycle, which is the first cycle in which a beat can see its
     // release. A write that the stage adds while a read of its word waits is
-    // marked young: the read neither forwards from it nor cancels it, and it
-    // stays out of the bank until the read has issued.
+    // marked young against that request: the read neither forwards from it
+    // nor cancels it, and it stays out of the bank until the read has issued.
+    // A request of the same word registered after the write is not among
+    // them, since it must take the write.
     assign token_count = token_write_pointer - token_read_pointer;
 
     always_comb begin
@@ -195,20 +207,24 @@ module voq_tail_cache #(
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            waiting_read[b] = 1'b0;
+            waiting_read[b] = '0;
             for (int k = 0; k < 2; k++) begin
+                logic request;
+                request = token_read_pointer[0] ^ k[0];
                 for (int j = 0; j < 2; j++) begin
                     if (read_pending[k][j] && !read_grant[k][j] && (read_bank[k][j] == 2'(b)) && (read_word[k][j] == beat_queue)) begin
-                        waiting_read[b] = 1'b1;
+                        waiting_read[b][request] = 1'b1;
                     end
                 end
             end
             for (int e = 0; e < BUFFER_DEPTH; e++) begin
-                young_hold[b][e] = 1'b0;
+                young_hold[b][e] = '0;
                 for (int k = 0; k < 2; k++) begin
+                    logic request;
+                    request = token_read_pointer[0] ^ k[0];
                     for (int j = 0; j < 2; j++) begin
                         if (read_pending[k][j] && !read_grant[k][j] && (read_bank[k][j] == 2'(b)) && (read_word[k][j] == entry_word[b][e])) begin
-                            young_hold[b][e] = 1'b1;
+                            young_hold[b][e][request] = 1'b1;
                         end
                     end
                 end
@@ -444,7 +460,7 @@ module voq_tail_cache #(
             entry_used <= '0;
             entry_live <= '0;
             entry_pending <= '0;
-            entry_young <= '0;
+            entry_young_to <= '0;
             fill_valid <= '0;
         end else begin
             for (int b = 0; b < 4; b++) begin
@@ -482,15 +498,13 @@ module voq_tail_cache #(
                 end
 
                 for (int e = 0; e < BUFFER_DEPTH; e++) begin
-                    if (!young_hold[b][e]) begin
-                        entry_young[b][e] <= 1'b0;
-                    end
+                    entry_young_to[b][e] <= entry_young_to[b][e] & young_hold[b][e];
                 end
 
                 if (allocate) begin
                     entry_used[b][buffer_tail[b]] <= 1'b1;
                     entry_live[b][buffer_tail[b]] <= 1'b1;
-                    entry_young[b][buffer_tail[b]] <= waiting_read[b];
+                    entry_young_to[b][buffer_tail[b]] <= waiting_read[b];
                     entry_pending[b][buffer_tail[b]] <= merge_here & ~merge_forward;
                     entry_word[b][buffer_tail[b]] <= beat_queue;
                 end

@@ -51,25 +51,28 @@ bench: bench-build
 	exit $$failed
 
 # AGE-RULE SELF-TEST
-# The age-rule case on copies of the RTL, each with one fault in the tail cache's age rule: a new entry is
-# never marked young, or bank 2 ignores the second read of the oldest drain request (the sign-off's drawn
-# mutant). Each copy must end in BENCH FAIL on a data check of the case.
+# The age-rule cases on copies of the RTL, each with one fault in the tail cache's age rule: a new entry is
+# never marked young, bank 2 ignores the second read of the oldest drain request (the sign-off's drawn
+# mutant), or an entry stays young while any request of its word waits, as before the rule was tied to
+# the requests registered ahead of the entry. Each copy must end in BENCH FAIL on a data check of its case.
 AGE_BUILD ?= build/bench_age
-AGE_RUN = +test=murphi +cases=age_rule
-AGE_FAULTS = never_young drawn
+AGE_FAULTS = never_young:age_rule drawn:age_rule any_request:young_second
 
-age_fault_never_young = s/entry_young\[b\]\[buffer_tail\[b\]\] <= waiting_read\[b\];/entry_young[b][buffer_tail[b]] <= 1'b0;/
+age_fault_never_young = s/entry_young_to\[b\]\[buffer_tail\[b\]\] <= waiting_read\[b\];/entry_young_to[b][buffer_tail[b]] <= '0;/
+age_fault_any_request = s/entry_young_to\[b\]\[e\] <= entry_young_to\[b\]\[e\] \& young_hold\[b\]\[e\];/entry_young_to[b][e] <= (young_hold[b][e] != '0) ? entry_young_to[b][e] : '0;/
 age_fault_drawn = s/(read_bank\[k\]\[j\] == 2'(b)) \&\& (read_word\[k\]\[j\] == beat_queue)/(read_bank[k][j] == 2'(b)) \&\& !(b == 2 \&\& k == 0 \&\& j == 1) \&\& (read_word[k][j] == beat_queue)/
 
 .PHONY: bench-age-selftest
 bench-age-selftest:
 	@cd $(BENCH_ROOT) && failed=0; \
-	for fault in $(AGE_FAULTS); do \
+	for entry in $(AGE_FAULTS); do \
+		fault=$${entry%%:*}; case_name=$${entry#*:}; \
 		dir=$(AGE_BUILD)/$$fault; \
 		rm -rf $$dir && mkdir -p $$dir/rtl $$dir/logs && cp rtl/*.sv $$dir/rtl/; \
 		case $$fault in \
 			never_young) sed -i -e "$(age_fault_never_young)" $$dir/rtl/voq_tail_cache.sv ;; \
 			drawn) sed -i -e "$(age_fault_drawn)" $$dir/rtl/voq_tail_cache.sv ;; \
+			any_request) sed -i -e "$(age_fault_any_request)" $$dir/rtl/voq_tail_cache.sv ;; \
 		esac; \
 		if cmp -s rtl/voq_tail_cache.sv $$dir/rtl/voq_tail_cache.sv; then \
 			echo "$$fault: the fault did not apply"; failed=1; continue; \
@@ -79,9 +82,9 @@ bench-age-selftest:
 			$$rtl $(BENCH_CELLS) $(BENCH_FILES) > $$dir/logs/build.log 2>&1 \
 			|| { grep -m 20 "%Error" $$dir/logs/build.log; failed=1; continue; }; \
 		log=$$dir/logs/run.log; \
-		$$dir/obj/bench +verilator+seed+1 $(AGE_RUN) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		$$dir/obj/bench +verilator+seed+1 +test=murphi +cases=$$case_name +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
-		if grep -q "replaying tests/cases/murphi_age_rule.txt" $$log \
+		if grep -q "replaying tests/cases/murphi_$$case_name.txt" $$log \
 			&& grep -Eq "^ERROR .*(carries no cell|differs from byte|not consecutive)" $$log \
 			&& [ "$${verdict%%:*}" = "BENCH FAIL" ]; then \
 			echo "$$fault: $$verdict, as it must"; grep -m 1 "^ERROR" $$log; \
