@@ -47,6 +47,13 @@ for {set round 0} {$round < 4} {incr round} {
 set width [expr {round($width / $step) * $step}]
 set height [expr {round($height / $row) * $row}]
 
+# The outline went to chip integration with the frozen design, so a later netlist keeps it: 4,851 sites
+# by 647 rows. The size derived above is still printed, so that a netlist that has outgrown it shows.
+set derived_width $width
+set derived_height $height
+set width [expr {4851 * $step}]
+set height [expr {647 * $row}]
+
 # DIE
 # Margins of whole sites and rows, in the same 3:2 ratio.
 set margin_x [expr {60 * $step}]
@@ -58,5 +65,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$m
 
 puts "Floorplan: $srams SRAMs [format %.1f $macro_area] um2, cells [format %.1f $cell_area] um2 ($flops flops), scan netlist [format %.1f $scan_area] um2"
 puts "Floorplan: taps about [expr {round($taps)}] ([format %.1f [expr {$taps * $tap_area}]] um2)"
+puts "Floorplan: derived core [format %.2f $derived_width] x [format %.2f $derived_height] um"
 puts "Floorplan: core [format %.2f $width] x [format %.2f $height] um, die [format %.2f $die_width] x [format %.2f $die_height] um"
 puts "Floorplan: planned utilization [format %.1f [expr {100 * ($macro_area + $growth * $scan_area + $taps * $tap_area) / ($width * $height)}]]%"
