@@ -193,11 +193,16 @@ named as in the testbench note.
        reset at the second and ignores them. Ready outputs, on ``clk_free``, are low from the second.
      - ``test=resets`` from a random start
    * - T2
-     - Found by reading the tail cache while writing the age-rule case, with no failing case: an entry's
-       young flag does not record which drain read it is young against. If a second drain request of the same
-       queue and bank arrived before the first read issued, the second could skip the young entry that it
-       should take.
-     - not known
-     - None yet. A probe for the case over about 2,800 random traffic patterns, and every bench run, never
-       produced it. It is listed as open in the README until a case or a proof settles it.
-     - ``test=murphi`` with the age-rule case, and the random runs
+     - Found by reading the tail cache while writing the age-rule case: an entry's young flag did not record
+       which drain read it was young against. The pipeline model, once it had the drain's two-entry request
+       channel, gave a counterexample of 15 cycles: a move's read of a bank waits behind a forced write, the
+       queue's next cell takes that bank as a young entry and completes, and the drain registers the queue's
+       next move before the first read issues. The entry stayed young past the first read, so the second read
+       took the bank and delivered the first cell again. The case ``murphi_young_second`` repeats it at the
+       ports and failed on the RTL of release 1.0.
+     - serious
+     - An entry keeps one young bit for each entry of the request channel, set for the requests whose read of
+       its word waits when it is written, and each clears when that read issues. A request registered after
+       the entry takes it. This is a change after RTL freeze, listed in the plan with the case as its reason.
+     - ``test=murphi`` with ``murphi_young_second``, ``make bench-age-selftest`` (the old rule fails the
+       case), ``make model-pipeline``

@@ -349,6 +349,11 @@ stated to be free.
        and is never forwarded, ahead of an older drain read of its word; when the buffer is full, the beats
        behind it wait instead. Data follows age, so the read gets the data of every older write of its word
        and of no younger one.
+   * - Two drain reads of one tail word
+     - A second drain request of the same queue and bank can be registered while the first one's read of that
+       bank still waits. The reads issue in request order. The first takes the writes of the word older than
+       its request, and the second takes those older than its own request, including a new cell written
+       between the two requests.
    * - A move and a refill reserving one queue's head slots
      - They cannot both reserve for one queue in one cycle, because a move needs no burst of the queue in HBM
        and a refill needs one. Slots are reserved in cell order, so the cells leave in order.

@@ -122,7 +122,8 @@ and these bits:
    * - pending
      - a merge that still needs the bytes outside the beat from its bank
    * - young
-     - written while a drain read of its word, registered earlier, has not issued
+     - written while a drain read of its word, registered earlier, has not issued; kept for each entry of the
+       request channel
 
 A beat in the fill-offset stage needs one entry in the bank of its partial cell (a merge, when its offset is
 not 0) and one in the bank of its new cell (an overflow or a cell that starts at offset 0). The rotated beat is
@@ -153,10 +154,13 @@ drain has taken the cell. Its data is valid in the cycle after it issues, and th
 next ``gclk_mem`` edge, with a strobe per bank from a ``gclk_in`` flop.
 
 A beat that saw a release may start a new cell in the released word while the drain read of that word still
-waits for its bank. Its entry is marked young. The drain read neither forwards from it nor cancels it, the
-entry is not written and not used as a merge source until the read has issued, and the young bit clears in
-the cycle after. A read therefore gets the data of every older write of its word and of no younger one, and
-no write reaches the bank ahead of an older read.
+waits for its bank. Its entry is marked young against each request in the channel whose read of that word
+waits, one bit per channel entry. Such a read neither forwards from it nor cancels it, the entry is not
+written and not used as a merge source until those reads have issued, and each bit clears in the cycle after
+its read issues. A request registered after the entry is not among them: when the new cell completes and the
+drain registers a second request of the same word before the first read has issued, the second read takes
+the entry once the first has gone. A read therefore gets the data of every older write of its word and of no
+younger one, and no write reaches the bank ahead of an older read.
 
 Bank schedule
 ~~~~~~~~~~~~~

@@ -387,6 +387,12 @@ Changes after freeze:
        part-select write into an element of a packed array otherwise than the simulator and synthesis do
        (runs/mutants.rst). With no mutant on, its copy of the design failed the workload run, so the check
        could not run at all.
+   * - d344615
+     - A tail write-buffer entry's young flag is kept for each entry of the drain request channel, so that a
+       drain request registered after the entry takes it (review item T2).
+     - A failing test. The pipeline model with the two-entry request channel gives a counterexample, and its
+       replay at the ports (``murphi_young_second``) delivered a cell twice. The layout was taken again from
+       synthesis on the same outline and trunk plan.
 
 Resets
 ------
