@@ -99,3 +99,7 @@ export SLEW_MARGIN = 10
 # ROUTING
 # The global router gets more rounds than the flow's 30 to clear the last edges at the SRAM pin edges.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
+# The router can stop with a few violations left where its count no longer falls, and a second call goes
+# on from its wires (post_route.tcl).
+export POST_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/post_route.tcl

@@ -42,7 +42,8 @@ FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flo
 PLACE_INPUTS = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/scan_stitch.tcl
 CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl \
 	flow/post_cts.tcl constraints/func.sdc constraints/shift.sdc)
-ROUTE_INPUTS = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/fastroute.tcl $(PROJECT_ROOT)/flow/pre_global_route.tcl
+ROUTE_INPUTS = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/fastroute.tcl $(PROJECT_ROOT)/flow/pre_global_route.tcl \
+	$(PROJECT_ROOT)/flow/post_route.tcl
 FINISH_INPUTS = $(PROJECT_ROOT)/flow/config.mk
 
 .PHONY: FORCE
