@@ -64,25 +64,31 @@ parameters are the inputs of that cycle: the beat offered at the port, the free 
 takes, and whether the scheduler asks for a cell of the queue under test. Each cycle, in order of
 dependence:
 
-- Each tail bank serves the drain read first, then the merge read, then the oldest buffered write, except
-  that a full write buffer writes first. A read that finds its word in the write buffer takes it from there
-  and uses no bank cycle.
+- Each tail bank serves a forced write when its write buffer is full, then the oldest drain read, then the
+  merge read, then the oldest writable entry. A read that finds its word in the write buffer takes it from
+  there and uses no bank cycle, except from a head that a forced write frees in that cycle.
 - A drain read waits while the bank's merge unit still holds an older beat for its word, and then takes the
   merged data from the write buffer.
-- A buffered write younger than a waiting drain read of its word stays in the buffer.
-- The drain request completes once all its cells are read, and a move sets its head slot's valid bit.
-- The drain decides from the state written at the last edge. It releases the tail slots and advances
-  ``ext_alloc`` at the edge that registers its request, and every operation already in the merge units and
-  write buffers counts as older than that request.
+- A write made while drain reads of its word wait on its bank is young against each of those requests. It is
+  not written, forwarded or merged into until they have issued, and a request registered after it takes it.
+- Requests retire in order once all their cells are read, and a move sets its head slot's valid bit.
+- The drain decides from the state written at the last edge. It writes each request into a channel of two
+  entries, which the banks serve in age order, and registers one whenever a queue is eligible and the channel
+  held fewer than two at the last edge. It releases the tail slots and advances ``ext_alloc`` at the edge that
+  registers the request.
 - The fill-offset stage works from the state read a cycle early, with the last edge's fill update and drain
   release forwarded on a queue match. It drops, stalls or issues the beat's merge and overflow writes, and
-  updates the fill offset, ``tail_wr`` and the bank of a new cell.
+  updates the fill offset, ``tail_wr`` and the bank of a new cell. A cell takes its bank when its first byte
+  is written, by a beat at offset 0 or by an overflow.
 - Refill issues a read, advances ``ext_rd`` and reserves two head slots. Dequeue responses free head slots.
 
 Bytes carry their position in their queue's stream, counted from the first byte of the oldest cell that the
 drain has not read. The model checks:
 
 - Data. Every cell that the drain reads holds exactly the next bytes of its queue's stream.
+- Age. Every drain read takes the newest write of its word that is older than its request and was not taken
+  by an earlier read, and no younger write, and no write reaches the bank ahead of an older read of its word.
+  For this check the model keeps the request that each write belongs to, which the design does not see.
 - No overwrite. A beat never writes into a bank that holds an undrained full cell of its queue, and a new
   tail cell never takes such a bank.
 - No needless stall. A beat waits for a tail slot only while the current state has no free slot, which
@@ -92,11 +98,16 @@ drain has not read. The model checks:
 Sizes and what is left out:
 
 - Two queues. Queue 1 is the queue under test, with beats of one or two bytes. Queue 0 takes whole cells
-  only and is always asked for, so it loads the port, the banks, the drain and the head.
+  only and is always asked for, so it loads the port, the banks, the drain and the head. It gets a beat only
+  while it holds at most two cells, counting one still in the fill-offset stage, and at most one full cell in
+  its tail, so it never spills.
 - Cells of two bytes, three tail slots (two full cells and the partial one) over three banks, write buffers
-  of two entries, two head slots (so one read per queue), and a region of three bursts that counts as full
-  at one.
-- The bank of a new tail cell is any free bank of its queue, chosen by the environment.
+  of two entries, a request channel of two entries, two head slots (so one read per queue), and a region of
+  three bursts that counts as full at one.
+- The bank of a new tail cell is any free bank of its queue, chosen by the environment, where the RTL takes
+  the least-loaded one.
+- The HBM write port holds one burst, so the drain registers a spill only while no other spill is in the
+  channel or at the port.
 - The skid is left out, so a beat enters the fill-offset stage from the port.
 - The SRAM read latency is folded into the merge, which puts its result into the write buffer in the cycle
   of its read. The forwarding of the write of the beat just ahead is then the forwarding from the buffer.
@@ -105,12 +116,10 @@ Sizes and what is left out:
 - Head banks, their write buffering and the hit latency are left out.
 - The arbiters give a queue with a waiting miss priority, then the queue under test.
 
-The age rule for a younger write in the released word is in the model but is never exercised at these
-sizes. The young write reaches the write buffer two edges after the release, and at two queues the drain
-read has always taken its word by then. A probe that asserted that no such write ever waits passed over the
-whole state space. It needs a third queue in the same bank on consecutive cycles. A run with three queues and
-drain reads that forward by address only stopped after 10 million states without a counterexample. The
-testbench covers this rule with directed cases.
+With the channel of two requests the age rule is exercised at these sizes, because a drain read can wait
+behind an older read of its bank as well as behind a forced write. A probe that asserted that no entry is
+ever young failed after 14 cycles. The bench covers the rule at full size with ``murphi_age_rule.txt`` and
+``murphi_young_second.txt``.
 
 Runs
 ----
@@ -133,14 +142,34 @@ model's run.
      - 39
      - No error
    * - ``voq_pipeline.m``
-     - 841,201
-     - 6,088,356
-     - 204
+     - 444,799
+     - 3,690,873
+     - 231
      - No error
 
 With four tail slots and four banks the pipeline model had 8,321,410 states and took 444 s without the
 liveness pass, and with two like queues and a free HBM controller it had not finished after 15 minutes. We
-cut it to the sizes above, fixed the HBM timing, and gave queue 0 whole cells only.
+cut it to the sizes above, fixed the HBM timing, and gave queue 0 whole cells only. With one request register
+in the drain it had 841,201 states and took 204 s.
+
+The channel of two requests made the pipeline model larger, and the limit on queue 0's cells brought it back
+under five minutes. Every seeded bug still gives its counterexample with the limit in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue 0
+     - States
+     - Time (s)
+   * - Free
+     - 1,742,205
+     - 1,049
+   * - Never spills
+     - 1,043,753
+     - 611
+   * - At most two cells, one of them full in the tail
+     - 444,799
+     - 231
 
 What we decided
 ---------------
@@ -159,8 +188,12 @@ The models needed these rules to pass. They are part of the specification:
 - A beat that starts at offset 0 writes its word without a read.
 - Each bank has one merge unit. A beat waits in the fill-offset stage while a merge unit that it needs
   still holds an operation that is not served in that cycle. The plan does not list this stall.
-- The drain has one request register and registers a new request only in a cycle in which the previous
-  one's reads all complete.
+- The drain writes its requests into a channel of two entries, which the tail banks serve in age order, and
+  registers a new request whenever a queue is eligible and the channel has room. A second request of a queue
+  can therefore need a bank whose read for the first one still waits.
+- A write-buffer entry keeps a young bit for each request in the channel whose read of its word waits when
+  the entry is written, and each bit clears when that read issues. A request registered after the entry takes
+  it. One bit held by any waiting read loses the entry (see below).
 - The drop decision sees ``ext_rd`` one cycle late, because the read issue is not forwarded. A beat can be
   dropped in the cycle after its region stops counting as full. Every beat of a queue is dropped while its
   tail and region are both full, whatever its length.
@@ -196,8 +229,8 @@ trace. The fixed models gave none. The case files replay each scenario at full s
      - 28 rules
      - ``murphi_hit_order.txt``
    * - Pipeline, 1
-     - drained cell differs from the byte stream
-     - 10 cycles
+     - drain read skips an older write of its word
+     - 9 cycles
      - ``murphi_drain_merge.txt``
    * - Pipeline, 2
      - beat stalled on a tail slot that the drain had released
@@ -205,8 +238,15 @@ trace. The fixed models gave none. The case files replay each scenario at full s
      - ``murphi_release_forward.txt``
    * - Pipeline, 3
      - new tail cell placed on an undrained cell
-     - 6 cycles
+     - 11 cycles
      - ``murphi_boundary_beat.txt``
+   * - Pipeline, 4
+     - drain read skips an older write of its word
+     - 15 cycles
+     - ``murphi_young_second.txt``
+
+For pipeline values 1 and 4 the age check fires first. Without it, the data check fails on traces of the
+same length.
 
 Region counted full at its size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,8 +306,8 @@ Drain read ahead of the merge
 With a drain read that does not wait for older merges of its word:
 
 #. Queue 0 sends three whole cells back to back, and each moves to the head.
-#. Queue 1 sends one byte at offset 0, which is written to bank B, and a cycle later one byte at offset 1,
-   which completes the cell with a merge into bank B.
+#. Queue 1 sends one byte at offset 0, which is written to bank B, and later one byte at offset 1, which
+   completes the cell with a merge into bank B.
 #. The merge read waits, because bank B serves the drain read of queue 0's last move.
 #. At the next edge the state shows queue 1's cell full, and the drain moves it.
 #. The drain read has priority over the waiting merge and reads bank B, which holds only the first byte.
@@ -297,10 +337,38 @@ a slot count that cannot tell a full tail from an empty one:
 #. The head is full and the drain is busy, so the tail fills with its full cells (two in the model, three
    at full size).
 #. A beat that ends exactly on the cell boundary passes the space check and completes one more cell.
-#. The tail count reads as empty, and the new partial cell takes the bank of the oldest full cell.
+#. The tail count reads as empty, and the next beat starts a cell in the bank of the oldest full cell.
 
 The steps of a case file wait for each beat to be taken, so the boundary beat in the case file follows the
 release of ``hbm_wr_ready``.
+
+Young bit held by any waiting read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one young bit per write-buffer entry, held while any drain read of its word waits on its bank, as in
+the RTL of release 1.0:
+
+#. Queue 1 completes a cell in bank B with a merge. The drain registers a move of queue 0's cell in bank B and
+   then the move of queue 1's cell, and both wait while bank B force-writes queue 1's two buffered writes.
+#. Meanwhile queue 0 and then queue 1 start whole new cells in bank B. Each entry is young against its own
+   queue's waiting move.
+#. Bank B's buffer now holds only young entries, so queue 0's move reads the bank and retires, and queue 0's
+   entry is no longer young.
+#. The channel has room, and the drain registers a move of queue 1's new cell. The first move of queue 1
+   waits one more cycle for a forced write of queue 0's entry.
+#. The first move reads the bank. Queue 1's new entry stays young, because the second move waits on its word.
+#. The second move finds no entry of its word that is not young, reads the bank, and gets the first cell
+   again.
+
+With a bit per request, the new entry is young against the first move only, and the second move takes it
+once the first move's read has issued.
+
+At full size a new cell takes the least-loaded bank, so the bank of the waiting read must be no fuller than
+the others. The case file keeps queues 40 and 41 in spill mode with a fixed order of whole and short beats,
+and requests queue 50's whole cells as they complete, so that they move. A spill's read of bank 0 waits for
+a forced write, and a move of queue 50 from bank 0 waits behind it. The loads line up for the first time in
+the 28th round of the order. On the RTL of release 1.0 the bench reported queue 50's cells 54 and 118 as
+differing from the byte stream. With the bit per request the case passes.
 
 Case files
 ----------
@@ -317,6 +385,8 @@ checked against the reference model's byte stream.
      - A beat of N bytes for queue Q, waited for until taken
    * - ``cells Q N``
      - N beats of 32 bytes for queue Q
+   * - ``stream N Q:B ...``
+     - The listed beats (B bytes for queue Q) N times over, offered back to back
    * - ``request Q N``
      - N requests for queue Q, each made once its cell is complete
    * - ``idle N``

@@ -15,7 +15,8 @@ const
 
   -- 0 is the design. 1: a drain read does not wait for older merges of its
   -- word. 2: the drain release is not forwarded to the fill stage. 3: the
-  -- space check before review, with pointers that have no wrap bit.
+  -- space check before review, with pointers that have no wrap bit. 4: an
+  -- entry stays young while any read of its word waits, as before review.
   SEEDED_BUG : 0;
 
 type
@@ -32,20 +33,20 @@ type
   kind_t : enum { OP_WRITE, OP_MERGE };
   grant_t : enum { GRANT_NONE, GRANT_DRAIN, GRANT_MERGE, GRANT_WRITE };
 
-  -- Checker state only: the drain request whose cell a write belongs to,
-  -- that is, the oldest request registered after the write that reads its
-  -- word. The design never looks at it.
-  owner_t : array [request_t] of boolean;
+  -- One bit for each request in the channel, oldest first.
+  request_mask_t : array [request_t] of boolean;
 
   -- Bytes carry their stream position, counted from the first byte of the
-  -- oldest cell that the drain has not read yet.
+  -- oldest cell that the drain has not read yet. The owner bits are checker
+  -- state only. They name the request whose cell a write belongs to, that
+  -- is, the oldest request registered after the write that reads its word.
   op_t : record
     valid : boolean;
     q : queue_t;
     kind : kind_t;
     data : word_t;                  -- a merge keeps the word's undefined bytes
-    young : boolean;
-    owner : owner_t;
+    young : request_mask_t;         -- by request whose read of the word waited
+    owner : request_mask_t;
   end;
 
   entry_t : record
@@ -53,13 +54,13 @@ type
     live : boolean;
     q : queue_t;
     data : word_t;
-    young : boolean;
-    owner : owner_t;
+    young : request_mask_t;
+    owner : request_mask_t;
   end;
 
   bank_state_t : record
     word : array [queue_t] of word_t;
-    word_owner : array [queue_t] of owner_t;
+    word_owner : array [queue_t] of request_mask_t;
     merge : op_t;
     buffer : array [0..BUFFER_DEPTH-1] of entry_t;
   end;
@@ -235,6 +236,19 @@ begin
   return n;
 end;
 
+-- Queue 0 gets a beat only while it holds at most two cells, counting a
+-- beat still in the fill stage, and at most one full cell in its tail. It
+-- therefore never spills. This keeps the run under five minutes.
+function background_may_send() : boolean;
+var held : 0..MAX_CELLS+1;
+begin
+  held := queue[0].cells;
+  if fill.valid & fill.q = 0 then
+    held := held + 1;
+  end;
+  return held <= 2 & queue[0].tail_wr <= 1;
+end;
+
 function can_request(q : queue_t) : boolean;
 begin
   return queue[q].unrequested > 0 & queue[q].waiting < MAX_WAITING;
@@ -292,7 +306,7 @@ begin
       endfor;
     end;
     for e : 0..BUFFER_DEPTH-1 do
-      if bank[b].buffer[e].valid & bank[b].buffer[e].q = q then
+      if bank[b].buffer[e].valid & bank[b].buffer[e].live & bank[b].buffer[e].q = q then
         for p : offset_t do
           shift_byte(bank[b].buffer[e].data[p], amount);
         endfor;
@@ -313,10 +327,10 @@ begin
   entry.valid := false;
 end;
 
-procedure clear_owner(var owner : owner_t);
+procedure clear_mask(var mask : request_mask_t);
 begin
   for k : request_t do
-    owner[k] := false;
+    mask[k] := false;
   endfor;
 end;
 
@@ -324,14 +338,16 @@ end;
 procedure kill_entry(var entry : entry_t);
 begin
   entry.live := false;
+  undefine entry.q;
   undefine entry.data;
-  clear_owner(entry.owner);
+  clear_mask(entry.young);
+  clear_mask(entry.owner);
 end;
 
-function owned(owner : owner_t) : boolean;
+function any_of(mask : request_mask_t) : boolean;
 begin
   for k : request_t do
-    if owner[k] then
+    if mask[k] then
       return true;
     end;
   endfor;
@@ -339,7 +355,7 @@ begin
 end;
 
 -- Written before request k was registered, as far as k's word goes.
-function older_than(owner : owner_t; k : request_t) : boolean;
+function older_than(owner : request_mask_t; k : request_t) : boolean;
 begin
   for i : request_t do
     if i <= k & owner[i] then
@@ -349,15 +365,30 @@ begin
   return false;
 end;
 
-procedure shift_owner(var owner : owner_t; amount : 1..CHANNEL);
+procedure shift_mask(var mask : request_mask_t; amount : 1..CHANNEL);
 begin
   for k : request_t do
     if k + amount < CHANNEL then
-      owner[k] := owner[k + amount];
+      mask[k] := mask[k + amount];
     else
-      owner[k] := false;
+      mask[k] := false;
     end;
   endfor;
+end;
+
+-- With SEEDED_BUG 4 the flag is held by any waiting read of the word, and
+-- the bits only record that it is held.
+procedure hold_young(var young : request_mask_t; waits : request_mask_t);
+begin
+  if SEEDED_BUG = 4 then
+    if any_of(young) then
+      young := waits;
+    end;
+  else
+    for k : request_t do
+      young[k] := young[k] & waits[k];
+    endfor;
+  end;
 end;
 
 -- RENAMING OF HEAD SLOTS
@@ -408,7 +439,7 @@ begin
   for b : bank_t do
     undefine bank[b];
     for q : queue_t do
-      clear_owner(bank[b].word_owner[q]);
+      clear_mask(bank[b].word_owner[q]);
     endfor;
     clear_op(bank[b].merge);
     for e : 0..BUFFER_DEPTH-1 do
@@ -431,13 +462,14 @@ end;
 
 -- ONE CLOCK CYCLE
 
--- beat_pick: 0 no beat, else queue and length, the background queue
--- taking whole cells only. bank_pick: the free bank taken by a new tail
--- cell. request_go: the scheduler asks for a cell of the queue under test.
+-- beat_pick: 0 no beat, 1 a whole cell of queue 0, then the lengths of the
+-- queue under test. bank_pick: the free bank taken by a new tail cell.
+-- request_go: the scheduler asks for a cell of the queue under test.
 ruleset beat_pick : 0..QUEUES+CELL_BYTES-1; bank_pick : 0..BANKS-1; request_go : boolean do
 rule "cycle"
   (bank_pick = 0 | bank_pick < choices.banks)
   & (choices.requests | !request_go)
+  & (beat_pick != 1 | background_may_send())
 ==>
 var
   old_queue : array [queue_t] of queue_state_t;
@@ -470,11 +502,11 @@ var
   merge_needs_bank : boolean;
   grant : grant_t;
   captured : word_t;
-  source_owner : owner_t;
+  source_owner : request_mask_t;
   result : word_t;
   merge_done : boolean;
   op : op_t;
-  waits : array [bank_t] of array [queue_t] of boolean;
+  waits : array [bank_t] of array [queue_t] of request_mask_t;
 
   all_captured : boolean;
   retired : 0..CHANNEL;
@@ -588,23 +620,25 @@ begin
     for e : 0..BUFFER_DEPTH-1 do
       if old_bank[b].buffer[e].valid then
         used := used + 1;
-        blocked := false;
-        for i : 0..BUFFER_DEPTH-1 do
-          if i < e then
-            if old_bank[b].buffer[i].live & old_bank[b].buffer[i].q = old_bank[b].buffer[e].q then
-              blocked := true;
-            end;
-          end;
-        endfor;
         if write_index = BUFFER_DEPTH & old_bank[b].buffer[e].live
-           & !old_bank[b].buffer[e].young & !blocked then
-          write_index := e;
+           & !any_of(old_bank[b].buffer[e].young) then
+          blocked := false;
+          for i : 0..BUFFER_DEPTH-1 do
+            if i < e then
+              if old_bank[b].buffer[i].live & old_bank[b].buffer[i].q = old_bank[b].buffer[e].q then
+                blocked := true;
+              end;
+            end;
+          endfor;
+          if !blocked then
+            write_index := e;
+          end;
         end;
       end;
     endfor;
     forced := used = BUFFER_DEPTH & write_index != BUFFER_DEPTH;
     head_dead := old_bank[b].buffer[0].valid & !old_bank[b].buffer[0].live
-      & !old_bank[b].buffer[0].young;
+      & !any_of(old_bank[b].buffer[0].young);
 
     -- The drain read waits while an older beat still has to merge into its
     -- word, because the state already counts that cell as full. It neither
@@ -615,13 +649,13 @@ begin
     drain_needs_bank := false;
     if active then
       if SEEDED_BUG != 1 & old_bank[b].merge.valid then
-        if old_bank[b].merge.q = active_q & !old_bank[b].merge.young then
+        if old_bank[b].merge.q = active_q & !any_of(old_bank[b].merge.young) then
           drain_blocked := true;
         end;
       end;
       for e : 0..BUFFER_DEPTH-1 do
         if old_bank[b].buffer[e].valid then
-          if old_bank[b].buffer[e].live & !old_bank[b].buffer[e].young
+          if old_bank[b].buffer[e].live & !any_of(old_bank[b].buffer[e].young)
              & old_bank[b].buffer[e].q = active_q then
             drain_source := e;
           end;
@@ -676,7 +710,7 @@ begin
 
       for e : 0..BUFFER_DEPTH-1 do
         if old_bank[b].buffer[e].valid & (drain_source = BUFFER_DEPTH | e > drain_source) then
-          assert !(old_bank[b].buffer[e].q = active_q & old_bank[b].buffer[e].owner[active_k])
+          assert !(old_bank[b].buffer[e].owner[active_k] & old_bank[b].buffer[e].q = active_q)
             "drain read skips an older write of its word";
         end;
       endfor;
@@ -772,42 +806,43 @@ begin
     -- are still held, except in young entries.
     if drain_granted then
       undefine bank[b].word[active_q];
-      clear_owner(bank[b].word_owner[active_q]);
+      clear_mask(bank[b].word_owner[active_q]);
       for e : 0..BUFFER_DEPTH-1 do
         if bank[b].buffer[e].valid then
-          if bank[b].buffer[e].q = active_q & !bank[b].buffer[e].young then
+          if bank[b].buffer[e].live & bank[b].buffer[e].q = active_q
+             & !any_of(bank[b].buffer[e].young) then
             kill_entry(bank[b].buffer[e]);
           end;
         end;
       endfor;
     end;
 
-    -- An entry stays young while any read of its word waits on this bank.
+    -- reads of this bank still waiting, by request and word
     for qq : queue_t do
-      waits[b][qq] := false;
+      for k : request_t do
+        waits[b][qq][k] := false;
+      endfor;
     endfor;
     for k : request_t do
       if old_drain[k].valid then
         for j : 0..1 do
           if j < old_drain[k].count then
             if !drain[k].captured[j] & old_drain[k].bank[j] = b then
-              waits[b][old_drain[k].q] := true;
+              waits[b][old_drain[k].q][k] := true;
             end;
           end;
         endfor;
       end;
     endfor;
+
+    -- Each young bit clears once its request's read of the word has issued.
     for e : 0..BUFFER_DEPTH-1 do
-      if bank[b].buffer[e].valid then
-        if !waits[b][bank[b].buffer[e].q] then
-          bank[b].buffer[e].young := false;
-        end;
+      if bank[b].buffer[e].valid & bank[b].buffer[e].live then
+        hold_young(bank[b].buffer[e].young, waits[b][bank[b].buffer[e].q]);
       end;
     endfor;
     if bank[b].merge.valid then
-      if !waits[b][bank[b].merge.q] then
-        bank[b].merge.young := false;
-      end;
+      hold_young(bank[b].merge.young, waits[b][bank[b].merge.q]);
     end;
   endfor;
 
@@ -867,14 +902,16 @@ begin
     endfor;
     for b : bank_t do
       for qq : queue_t do
-        shift_owner(bank[b].word_owner[qq], retired);
+        shift_mask(bank[b].word_owner[qq], retired);
       endfor;
       if bank[b].merge.valid then
-        shift_owner(bank[b].merge.owner, retired);
+        shift_mask(bank[b].merge.young, retired);
+        shift_mask(bank[b].merge.owner, retired);
       end;
       for e : 0..BUFFER_DEPTH-1 do
         if bank[b].buffer[e].valid then
-          shift_owner(bank[b].buffer[e].owner, retired);
+          shift_mask(bank[b].buffer[e].young, retired);
+          shift_mask(bank[b].buffer[e].owner, retired);
         end;
       endfor;
     endfor;
@@ -939,7 +976,7 @@ begin
       end;
       drain[pick_k].captured[j] := false;
     endfor;
-    drain[pick_k].fresh := true;
+    drain[pick_k].fresh := SEEDED_BUG = 2;     -- read only by that fault
 
     -- Every write of the word already in a merge unit, a write buffer or
     -- the bank, and not claimed by an older request, is older than this one.
@@ -947,18 +984,18 @@ begin
       if j < drain[pick_k].count then
         for b : bank_t do
           if b = drain[pick_k].bank[j] then
-            if !owned(bank[b].word_owner[pick_q]) then
+            if !any_of(bank[b].word_owner[pick_q]) then
               bank[b].word_owner[pick_q][pick_k] := true;
             end;
             if bank[b].merge.valid then
-              if bank[b].merge.q = pick_q & !owned(bank[b].merge.owner) then
+              if bank[b].merge.q = pick_q & !any_of(bank[b].merge.owner) then
                 bank[b].merge.owner[pick_k] := true;
               end;
             end;
             for e : 0..BUFFER_DEPTH-1 do
               if bank[b].buffer[e].valid then
                 if bank[b].buffer[e].live & bank[b].buffer[e].q = pick_q
-                   & !owned(bank[b].buffer[e].owner) then
+                   & !any_of(bank[b].buffer[e].owner) then
                   bank[b].buffer[e].owner[pick_k] := true;
                 end;
               end;
@@ -1009,13 +1046,13 @@ begin
           stall := true;
         end;
         if old_bank[partial_bank].merge.valid then
-          if old_bank[partial_bank].merge.q = q & old_bank[partial_bank].merge.young then
+          if old_bank[partial_bank].merge.q = q & any_of(old_bank[partial_bank].merge.young) then
             stall := true;
           end;
         end;
         for e : 0..BUFFER_DEPTH-1 do
           if old_bank[partial_bank].buffer[e].valid then
-            if old_bank[partial_bank].buffer[e].q = q & old_bank[partial_bank].buffer[e].young then
+            if any_of(old_bank[partial_bank].buffer[e].young) & old_bank[partial_bank].buffer[e].q = q then
               stall := true;
             end;
           end;
@@ -1037,7 +1074,7 @@ begin
         undefine op;
         op.valid := true;
         op.q := q;
-        clear_owner(op.owner);
+        clear_mask(op.owner);
         if f = 0 then
           for i : slot_t do
             if i < wr then
@@ -1052,6 +1089,9 @@ begin
             end;
           endfor;
           op.young := waits[new_bank][q];
+          if retired > 0 then
+            shift_mask(op.young, retired);
+          end;
           if picked & pick_q = q then
             for j : 0..1 do
               if j < drain[pick_k].count then
@@ -1073,6 +1113,9 @@ begin
           op.kind := OP_MERGE;
           op.data[1] := first_byte;
           op.young := waits[partial_bank][q];
+          if retired > 0 then
+            shift_mask(op.young, retired);
+          end;
           if picked & pick_q = q then
             for j : 0..1 do
               if j < drain[pick_k].count then
@@ -1106,7 +1149,10 @@ begin
           op.kind := OP_WRITE;
           op.data[0] := first_byte + 1;
           op.young := waits[new_bank][q];
-          clear_owner(op.owner);
+          if retired > 0 then
+            shift_mask(op.young, retired);
+          end;
+          clear_mask(op.owner);
           bank[new_bank].merge := op;
           queue[q].slot_bank[(wr + 1) % TAIL_SLOTS] := new_bank;
         end;
