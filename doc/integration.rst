@@ -351,8 +351,7 @@ into another slice's region after a reset of one side.
 Power and IR drop
 -----------------
 
-The final sign-off run (signoff-8, on the routed design of route-14, which the release commit 26ff76f builds
-byte for byte) gives 74.6 mW for the block, about 107 mA at 0.7 V, from the final netlist with
+The final sign-off run (signoff-8, on the routed design of route-14) gives 74.6 mW for the block, about 107 mA at 0.7 V, from the final netlist with
 extracted parasitics on the bench's workload run (``test=workload``) at 941 ps at the typical corner, with each SRAM
 counted at 3 mW on top of its Liberty power. The workload offers a beat and a request every cycle over five
 phases (queues in turn at offset 16, queues in turn with 1 to 32 bytes, one hot queue in spill mode, and
