@@ -242,8 +242,11 @@ Outline of the frozen design
      - 53.5% to 54.5% allows 24,482 to 24,940 um2
      - up to 242 um2 (2.0% of the cells)
 
-The die stays under the specification's goal of 48,300 um2. The other sizes follow from the core and the SRAM,
-and the flow derives each one from the plan's boxes, so none is typed in twice:
+The die stays under the specification's goal of 48,300 um2. The outline went to chip integration with release
+1.0, so the floorplan now holds the core at 4,851 sites by 647 rows for any later netlist, and prints the core
+that the netlist would derive beside it (261.85 um wide after the young-flag change of d344615, two sites less
+than held). The other sizes follow from the core and the SRAM, and the flow derives each one from the plan's
+boxes, so none is typed in twice:
 
 - The trunk channel keeps its 40 um (``TRUNK_CHANNEL``), since the trunk, the four taps and the ``clk_free``
   cells fill it and the trunk plan is fixed. Each cache's channel between its columns is then
