@@ -5,6 +5,12 @@ One row per run that decided something. Timing is at SS (0.63 V, 100 C) with 5% 
 uncertainty and ideal clocks until the clock tree is built. Area is the standard-cell area without taps; the
 SRAMs add 12,449 um2. A dash is a figure that the stage does not produce yet.
 
+The layout tools run at ``NUM_CORES`` threads, 4 by default. Routes route-11 to route-14, the flow of
+signoff-7 and handoff-2 ran at 8, and repeat-1, handoff-1r and the release runs signoff-9 and handoff-3 at the
+default 4. The thread counts of the runs before route-11 and of handoff-1 were not recorded. Repeat-1 rebuilt
+signoff-7's layout at 4 threads byte for byte, so the layout does not depend on the count. The sign-off
+command chooses its own parallelism.
+
 .. list-table::
    :header-rows: 1
 
@@ -257,6 +263,65 @@ Closure at the specification's outline (RTL 8ba8ac1):
      - 12,208
 
 The record of these runs is `Closure at the specification's outline`_, and of mut-2 to mut-4 also `Mutants`_.
+
+Young-flag change and release 1.1 (RTL d344615, outline held at release 1.0's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow and RTL
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - mut-5
+     - patience 7 (0631601), RTL of release 1.0
+     - sign-off mutants: proofs kept their CPU limits
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - repeat-1, handoff-1r
+     - clean clone of 5d85c29 at 4 threads, RTL of release 1.0
+     - GDS, ``make signoff`` (SIGNOFF PASS), ``make handoff``; equal to signoff-7 and handoff-1
+     - +45.8
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 12,208
+   * - route-13
+     - RTL d344615, core held (89e9155)
+     - detailed route left 74 violations; final report stopped
+     - -
+     - -
+     - 2 edges at adjusted capacity
+     - 74
+     - -
+   * - route-14, quick-4, signoff-8, handoff-2
+     - second router call (1613aa1)
+     - GDS, sign-off slack and electrical, then the whole sign-off (SIGNOFF PASS), ``make handoff``
+     - +40.2
+     - +4.3 (FF)
+     - 0 (2 edges at capacity)
+     - 0
+     - 12,102
+
+   * - signoff-9, handoff-3, release-2, record-2
+     - clean clone of release 1.1 (61560ee) at 4 threads; route-14 rebuilt byte for byte
+     - GDS, ``make signoff`` (SIGNOFF PASS), ``make handoff``, ``--release`` (SIGNOFF PASS), figures recorded
+     - +40.2
+     - +4.3 (FF)
+     - 0 (2 edges at capacity)
+     - 0
+     - 12,102
+
+The record of these runs is `Young-flag change and release 1.1`_, and of mut-5 also `Mutants`_.
+
+.. _Young-flag change and release 1.1: young_flag.rst
 
 .. _Closure at the specification's outline: closure.rst
 

@@ -238,3 +238,35 @@ gating bench. The release bar stays unmet: the main bench alone catches 25 of 30
 stays at 7 as reckoned. It lengthens every other time-out of the sign-off seven times, so a real hang
 elsewhere would be found later. The whole sign-off's run time before and
 after is in the run table.
+
+After the young-flag change
+---------------------------
+
+The RTL change for review item T2 (commit d344615, runs/young_flag.rst) added one more mutant that the draw
+sets aside by rule (25 against 24), so the draw over all modules moved by one place. The first draw of
+signoff-8, signoff-9 and release-2 (the release bars, on the clean clone of release 1.1) is the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Benches
+     - All modules (bar 26)
+     - Control logic (bar 14)
+     - Survivors
+   * - signoff-8, signoff-9
+     - main and gating
+     - 29 of 30
+     - 18 of 20
+     - 27; 104, 106
+   * - release-2
+     - main
+     - 26 of 30
+     - 18 of 20
+     - 10, 13, 14, 27; 104, 106
+
+Survivor 27 is ``read_burst_match`` stuck at 0, survivor 26 of the old draw, with the reason given above.
+Survivor 32 of the old draw (``entry_full[2]`` stuck at 0 in the refill) is no longer drawn. It is not caught:
+the main bench still does not reach it, for the reason given above. The release bar is therefore met because
+the draw moved, not because a test improved, and nothing was done to the design, the draw or its seed for
+it. The proofs of 27, 104 and 106 again ended undecided at 34 s and 20 s.
