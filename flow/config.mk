@@ -62,8 +62,21 @@ export POST_PDN_TCL = $(HOOKS_DIR)/clock_cells.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Scan chains are stitched by location after the first global placement, ahead of repair_design.
-export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
+# Spare cells are created after the first global placement and then stitched into the scan chains with
+# the other flops, by location, ahead of repair_design.
+export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/post_global_place.tcl
+
+# SPARE CELLS
+# One cluster on each point of a 30 um grid outside the SRAM keep-outs (the plan derives pitch and mix).
+# Gates are LVT, as the closing repairs' own cells mostly are.
+export SPARE_PITCH = 30
+export SPARE_CLEARANCE = 4
+export SPARE_CLUSTER_WIDTH = 4
+export SPARE_GATES = INVx2_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:2 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 \
+	AO21x1_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:1 AO333x1_ASAP7_75t_L:1 OA21x2_ASAP7_75t_L:1 OA333x1_ASAP7_75t_L:1 \
+	XOR2x1_ASAP7_75t_L:1
+export SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export SPARE_FLOPS = 2
 
 # CLOCK TREE
 # The trunk from the clock mux to the four taps is built and matched by clock_trunk.tcl, the leaf trees

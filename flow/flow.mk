@@ -39,7 +39,8 @@ endef
 
 FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/clock_cells.tcl constraints/func.sdc)
-PLACE_INPUTS = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/scan_stitch.tcl
+PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/post_global_place.tcl flow/spares.tcl \
+	flow/clock_branch.tcl flow/scan_stitch.tcl)
 CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl \
 	flow/post_cts.tcl constraints/func.sdc constraints/shift.sdc)
 ROUTE_INPUTS = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/fastroute.tcl $(PROJECT_ROOT)/flow/pre_global_route.tcl \
@@ -187,21 +188,23 @@ check-floorplan: $(BUILD)/placed.def
 	@CHECK_DEF=$< $(CHECK_FLOORPLAN) > $(BUILD)/logs/check_floorplan.log 2>&1; \
 	status=$$?; grep "^PASS\|^FAIL\|^NOTE" $(BUILD)/logs/check_floorplan.log; exit $$status
 
-# Two broken copies of the placed design, one with the first west-column SRAM turned to N and one with
-# in_valid moved to the north edge, must each fail with the fault named.
+# Three broken copies of the placed design, one with the first west-column SRAM turned to N, one with
+# in_valid moved to the north edge and one without the first spare cluster (renamed away), must each fail
+# with the fault named.
 check-floorplan-selftest: $(BUILD)/placed.def
 	sed '0,/fakeram7_64x256 + FIXED \(( [0-9]* [0-9]* )\) FN ;/s//fakeram7_64x256 + FIXED \1 N ;/' \
 		$< > $(BUILD)/broken_macro.def
 	awk '/^DIEAREA/ { top = $$8 } $$2 == "in_valid" && $$3 == "+" { moving = 1 } \
 		moving && /FIXED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 100000 " top " )"); moving = 0 } { print }' \
 		$< > $(BUILD)/broken_pin.def
-	@for fault in macro:"in the west column" pin:"pins on their planned edges"; do \
+	cluster=$$(grep -o -m 1 'spare_[0-9]*_[0-9]*_' $<); sed "s/$$cluster/lost_/g" $< > $(BUILD)/broken_spare.def
+	@for fault in macro:"in the west column" pin:"pins on their planned edges" spare:"missing cluster at grid points"; do \
 		def=$(BUILD)/broken_$${fault%%:*}.def; \
 		if CHECK_DEF=$$def $(CHECK_FLOORPLAN) > $$def.log 2>&1; then \
 			echo "check_floorplan passed $$def"; exit 1; fi; \
 		grep "^FAIL.*$${fault#*:}" $$def.log || { echo "check_floorplan failed $$def for another reason"; exit 1; }; \
 	done
-	@echo "check_floorplan failed both broken copies"
+	@echo "check_floorplan failed all three broken copies"
 
 # EARLY SIGN-OFF
 .PHONY: early

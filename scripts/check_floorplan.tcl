@@ -25,7 +25,7 @@ proc microns {value} {
 # SETTINGS
 set settings {}
 set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
+foreach line [split [string map [list "\\\n" " "] [read $config]] "\n"] {
     if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
         dict set settings $name $value
     }
@@ -191,6 +191,103 @@ foreach name $lockups {
     puts "NOTE lockup latch of a scan chain: $name"
 }
 check [expr {![llength $strays]}] "[expr {$flops - [llength $plain]}] of $flops flops are scan flops, [llength $plain] left out by SCAN_EXCLUDE ($excluded)[expr {[llength $strays] ? ", unlisted: [lrange $strays 0 9]" : ""}]"
+
+# SPARE CELLS
+# One full cluster at each point of the spare grid outside the SRAM keep-outs, and each cell within half a
+# pitch of its point. Gates count in the region of the cluster's first flop, flops in their own.
+source [file join [file dirname $::env(FLOW_CONFIG)] clock_branch.tcl]
+set pitch [ord::microns_to_dbu [dict get $settings SPARE_PITCH]]
+set clearance [ord::microns_to_dbu [dict get $settings SPARE_CLEARANCE]]
+set expected [dict create tielo 1 tiehi 1 flop [dict get $settings SPARE_FLOPS]]
+foreach entry [dict get $settings SPARE_GATES] {
+    lassign [split $entry :] name count
+    dict set expected [string tolower [lindex [split $name _] 0]] $count
+}
+set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+set x_first [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
+set y_first [expr {[$core yMin] + ([$core dy] - ($rows - 1) * $pitch) / 2}]
+set spares {}
+set off_grid {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(\d+)_([a-z0-9]+?)(_\d+)?$} [$inst getName] -> column row kind]} {
+        continue
+    }
+    dict lappend spares "$column $row" [list $kind $inst]
+    set box [$inst getBBox]
+    set x [expr {$x_first + $column * $pitch}]
+    set y [expr {$y_first + $row * $pitch}]
+    if {abs(([$box xMin] + [$box xMax]) / 2 - $x) > $pitch / 2 || abs(([$box yMin] + [$box yMax]) / 2 - $y) > $pitch / 2} {
+        lappend off_grid [$inst getName]
+    }
+}
+set missing {}
+set incomplete {}
+set clusters 0
+set by_kind {}
+set cluster_regions {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {$x_first + $column * $pitch}]
+        set y [expr {$y_first + $row * $pitch}]
+        set kept 0
+        foreach inst $srams {
+            set box [$inst getBBox]
+            if {$x >= [$box xMin] - $clearance && $x <= [$box xMax] + $clearance
+                && $y >= [$box yMin] - $clearance && $y <= [$box yMax] + $clearance} {
+                set kept 1
+            }
+        }
+        if {$kept} {
+            if {[dict exists $spares "$column $row"]} {
+                lappend incomplete "$column $row (inside a keep-out)"
+            }
+            continue
+        }
+        if {![dict exists $spares "$column $row"]} {
+            lappend missing "$column $row"
+            continue
+        }
+        set counts {}
+        set region none
+        foreach entry [lsort -index 0 [dict get $spares "$column $row"]] {
+            lassign $entry kind inst
+            dict incr counts $kind
+            if {$kind eq "flop"} {
+                set flop_region [clock_branch [[$inst findITerm CLK] getNet]]
+                dict incr by_kind "flop $flop_region"
+                if {[string match *_flop_0 [$inst getName]]} {
+                    set region $flop_region
+                }
+            }
+        }
+        if {[lsort -stride 2 $counts] ne [lsort -stride 2 $expected]} {
+            lappend incomplete "$column $row"
+        }
+        dict for {kind count} $counts {
+            if {$kind ni {flop tielo tiehi}} {
+                dict incr by_kind "$kind $region" $count
+            }
+        }
+        dict incr cluster_regions $region
+        incr clusters
+    }
+}
+set regions [lsort -unique [lmap key [dict keys $by_kind] { lindex $key 1 }]]
+foreach kind [lsort [lsort -unique [lmap key [dict keys $by_kind] { lindex $key 0 }]]] {
+    puts "NOTE spares $kind: [join [lmap region $regions { format "%s %d" $region [expr {[dict exists $by_kind "$kind $region"] ? [dict get $by_kind "$kind $region"] : 0}] }] {, }]"
+}
+check [expr {![llength $missing] && ![llength $incomplete] && $clusters > 0}] \
+    "$clusters spare clusters on the [ord::dbu_to_microns $pitch] um grid, by first flop's region: $cluster_regions[expr {[llength $missing] ? ", missing cluster at grid points: [lrange $missing 0 9]" : ""}][expr {[llength $incomplete] ? ", incomplete cluster at: [lrange $incomplete 0 9]" : ""}]"
+check [expr {![llength $off_grid]}] "spare cells within half a pitch of their grid point[expr {[llength $off_grid] ? ", not: [lrange $off_grid 0 9]" : ""}]"
+set flop_regions {}
+foreach key [dict keys $by_kind] {
+    if {[lindex $key 0] eq "flop"} {
+        lappend flop_regions [lindex $key 1]
+    }
+}
+set flop_regions [lsort -unique $flop_regions]
+check [expr {$flop_regions eq [lsort {clk_free gclk_in gclk_mem gclk_out pclk_root}]}] "spare flops on every clock region: $flop_regions"
 
 # ROUTING LAYERS
 set lowest [dict get $settings MIN_ROUTING_LAYER]
