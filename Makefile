@@ -12,6 +12,7 @@ include scripts/latency.mk
 include tb/bench.mk
 include tb/gating.mk
 include murphi/model.mk
+include flow/eco1.mk
 
 # SIGN-OFF OF THE SOURCES
 # The run that CI makes on every landing: the lock, design.json, the bench runs, the mutants and coverage.
