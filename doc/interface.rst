@@ -283,7 +283,8 @@ cycle of a read.
      - ``HBM_BASE``
      - RW
      - 0x00 at power-up
-     - Bits 7:0: this slice's HBM region, the top byte of every burst address. Write it before traffic.
+     - Bits 7:0: this slice's HBM region, the top byte of every burst address. A write while any queue
+       holds a burst in HBM is refused (see below).
    * - 0x008
      - ``STATUS``
      - RW1C
@@ -370,15 +371,75 @@ stated to be free.
      - Spills of that queue stop. Its beats wait while the tail has room, and are dropped once the tail holds
        three full cells. Other queues go on.
    * - APB writes during traffic
-     - ``HBM_BASE`` takes effect when the core takes the write, which is before the APB access completes, so
-       bursts issued during the access may carry either base. Software must not change it while
-       a queue holds bursts in HBM, because reads would then use the new base. ``QUEUE_SELECT`` takes effect at
-       once. Writes to ``STATUS`` clear only the bits written as 1; an event in the same cycle sets its bit
-       again.
+     - ``HBM_BASE`` follows the rule below. ``QUEUE_SELECT`` takes effect at once. Writes to ``STATUS`` clear
+       only the bits written as 1; an event in the same cycle sets its bit again.
    * - Core reset in mid-traffic
      - See below.
    * - APB reset in mid-traffic
      - See below.
+
+HBM base writes
+---------------
+
+``HBM_BASE`` must be written before any traffic is sent to the slice. Both resets clear it to zero in every
+slice, so a slice that takes traffic before its base is written spills into region zero.
+
+A queue holds a burst in HBM from the cycle in which the drain allocates the burst for a spill until the
+cycle in which the slice issues the burst's read, whether or not the burst has been written yet. Allocation
+comes before the burst's first beat on ``hbm_wr_*``, and the read's issue before its request on
+``hbm_rd_req_*``. The slice registers at every ``clk_core`` edge whether any queue holds a burst, and a write
+to ``HBM_BASE`` that the core takes while that register is set completes with ``apb_pslverr`` high and leaves
+``HBM_BASE`` unchanged. This holds even when the write carries the value already there, so software that
+rewrites its configuration during traffic must leave ``HBM_BASE`` out. Other writes complete normally, and
+every burst allocated after an accepted write carries the new base. Reads of ``HBM_BASE`` and accesses to the
+other registers are not affected, and ``apb_prdata`` stays zero for a write either way.
+
+The register lags the queues by one edge. That is safe because a burst's first beat takes its address two
+edges after its allocation at the earliest, and a read takes its address at its issue. In the table, edge n
+is the ``clk_core`` edge at which the core takes the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The first burst of any queue is allocated at edge n - 1 or n, and none was held before
+     - The write is accepted. That burst and all later ones are written and read at the new base.
+   * - The first burst is allocated at edge n - 2 or earlier, and is still held
+     - The write is refused.
+   * - The last held burst's read is issued at edge n - 1 or n
+     - The write is refused, and that read carries the old base.
+   * - The last held burst's read is issued at edge n - 2 or earlier, and nothing is allocated since
+     - The write is accepted.
+   * - A core reset alone
+     - All queues are emptied, so once the core leaves reset no burst is held and a write is accepted if no
+       burst has been allocated since. Bursts that the slice wrote before the reset stay in HBM unread.
+   * - An APB reset alone
+     - Queues that held bursts still hold them. A write that the core had already taken stays done,
+       accepted or refused, although its access never completes, so software reads ``HBM_BASE`` back.
+   * - Both resets
+     - ``HBM_BASE`` is cleared and no burst is held.
+
+The APB side does not see edge n, and the allocation is not seen at the ports, so at the ports the outcome
+is fixed only in these cases:
+
+- With ``hbm_rd_req_ready`` held high, a write is refused when, from the start of its access to its end,
+  some burst has had its last beat taken on ``hbm_wr_*`` and no read request for it has appeared on
+  ``hbm_rd_req_*``.
+- A write is accepted when ingress was stopped before every queue's ``QUEUE_STATUS`` bits 15:0 (bursts held
+  and full tail cells) were read as zero, since a queue with no full tail cell cannot allocate a burst.
+
+In every other case either outcome can occur, and in both every burst is written and read at one base.
+
+To move a slice to another region, software stops ingress, keeps the egress scheduler serving every queue
+until each queue's ``QUEUE_STATUS`` bits 15:0 read zero, and then writes ``HBM_BASE``. A queue whose head
+cache is full is not refilled, so with the egress stopped such a queue keeps its bursts and every write is
+refused. If the data may be lost, a core reset alone empties the slice at once. Software that retries a
+refused write gives up after a time limit of its own.
+
+A read request leaves the slice at its issue, but its data returns up to the controller's read latency
+later. The old region may be given to another slice only once the last read data has returned on
+``hbm_rd_*``, or, after a core reset, once the controller's longest read latency has passed.
 
 Resets
 ------
