@@ -38,16 +38,17 @@ endef
 # designs, since the chains are stitched after synthesis. Registers are compared free, not paired,
 # because the scan lockup latch has no partner in the RTL.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
-.PHONY: equivalence-ci
-equivalence-ci: $(BUILD)/placed_functional.v
-	@sha256sum --quiet -c $(STAMPS)/synth.sum 2>/dev/null || { echo "The RTL changed after synthesis: run make again"; exit 1; }
-	rm -rf $(EQUIVALENCE_DIR)
-	mkdir -p $(EQUIVALENCE_DIR)/in
+
+# $(call run_equivalence,FOLDER,NETLIST,RTL_FILES,STAGES) proves a netlist without scan outputs equal to the
+# RTL, with the synthesis stages in STAGES as hints.
+define run_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	$(SYNTHESIS_EXE) ref --top $(DESIGN) --remove-port scan_out $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-		-o $(EQUIVALENCE_DIR)/in/reference.v --findings $(EQUIVALENCE_DIR)/in/reference.found $(RTL_FILES) \
-		> $(EQUIVALENCE_DIR)/reference.log 2>&1 || (tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1)
-	cp $(BUILD)/placed_functional.v $(EQUIVALENCE_DIR)/in/placed.v
-	cp -r $(BUILD)/synth_stages $(EQUIVALENCE_DIR)/in/stages
+		-o $(1)/in/reference.v --findings $(1)/in/reference.found $(3) \
+		> $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+	cp $(2) $(1)/in/placed.v
+	cp -r $(4) $(1)/in/stages
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/reference.v', 'in/reference.v.boxes']" \
@@ -68,6 +69,12 @@ equivalence-ci: $(BUILD)/placed_functional.v
 		"threads: $(NUM_CORES)" \
 		"budget_wall_s: 3600" \
 		"report_json: report.json" \
-		> $(EQUIVALENCE_DIR)/job.yaml
-	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE_EXE) --config job.yaml > check.log 2>&1; status=$$?; \
+		> $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > check.log 2>&1; status=$$?; \
 		tail -5 check.log; exit $$status
+endef
+
+.PHONY: equivalence-ci
+equivalence-ci: $(BUILD)/placed_functional.v
+	@sha256sum --quiet -c $(STAMPS)/synth.sum 2>/dev/null || { echo "The RTL changed after synthesis: run make again"; exit 1; }
+	$(call run_equivalence,$(EQUIVALENCE_DIR),$(BUILD)/placed_functional.v,$(RTL_FILES),$(BUILD)/synth_stages)
