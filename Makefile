@@ -21,12 +21,19 @@ signoff-sources:
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/sources
 
 # FULL SIGN-OFF
-# From the sources to GDS, then the sign-off command and the project's own checks of the targets that it
-# does not measure. Every part runs, and the target fails if any of them fails.
+# Both levels from the sources to GDS: the base with its spare cells, then the ECO on its routed database.
+# Each gets the sign-off command and the project's own checks of the targets that the command does not
+# measure. Every part runs, and the target fails if any of them fails.
 OWN_CHECKS = check-targets clock-report scan-shift four-state
 
-.PHONY: signoff
-signoff: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
+.PHONY: signoff signoff-base
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+signoff-base: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 	@status=0; \
 	(cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG)) || status=1; \
 	for check in $(OWN_CHECKS); do \

@@ -91,3 +91,38 @@ $(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.v &: $(ECO1_
 	cp $(ECO1_RESULTS)/6_final.def $(ECO1_BUILD)/final.def
 	$(PYTHON) $(PROJECT_ROOT)/flow/gds_dates.py $(ECO1_RESULTS)/6_final.gds $(ECO1_BUILD)/final.gds
 	cp $(ECO1_RESULTS)/6_final.v $(ECO1_BUILD)/final.v
+
+# EQUIVALENCE OF THE ECO NETLIST
+# The routed netlist without its scan outputs against the patched RTL, with the settings of the base's proof.
+# The base's synthesis stages serve as hints, since all but the change is the base's netlist.
+$(ECO1_BUILD)/final_check_functional.v: $(ECO1_BUILD)/final.def
+	PLACED_DB=$(ECO1_RESULTS)/6_final.odb OUT=$(ECO1_BUILD)/final_check $(LAYOUT) $(PROJECT_ROOT)/flow/write_placed.tcl \
+		> $(ECO1_BUILD)/logs/write_check.log 2>&1 || (tail -20 $(ECO1_BUILD)/logs/write_check.log; exit 1)
+
+.PHONY: equivalence-eco1
+equivalence-eco1: $(ECO1_BUILD)/final_check_functional.v $(ECO1_JSON)
+	$(call run_equivalence,$(realpath $(ECO1_BUILD))/equivalence,$<,$(ECO1_RTL),$(BUILD)/synth_stages)
+
+# SIGN-OFF OF THE LEVEL
+ECO1_SIGNOFF_CONFIG = signoff/wasat_voq_eco1.toml
+ECO1_OWN_CHECKS = check-targets clock-report scan-shift four-state
+ECO1_CHECK_VARIABLES = BUILD=$(ECO1_BUILD) RESULTS=$(ECO1_RESULTS) SCAN_CHAINS=$(RESULTS)/scan_chains.tsv
+
+.PHONY: signoff-sources-eco1 early-eco1 signoff-eco1
+signoff-sources-eco1: $(ECO1_JSON)
+	cd $(PROJECT_ROOT) && signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
+		--out build/signoff/eco1_sources
+
+# The level is not placed on its own, so its early sign-off reads the patched RTL's netlist.
+early-eco1: $(ECO1_BUILD)/synth.v
+	cd $(PROJECT_ROOT) && signoff run $(ECO1_SIGNOFF_CONFIG) --early $<
+
+signoff-eco1: $(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.v $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/synth.v
+	@status=0; \
+	(cd $(PROJECT_ROOT) && signoff run $(ECO1_SIGNOFF_CONFIG)) || status=1; \
+	for check in $(ECO1_OWN_CHECKS); do \
+		echo "=== $$check (ECO)"; $(MAKE) --no-print-directory $$check $(ECO1_CHECK_VARIABLES) \
+			|| { echo "=== $$check (ECO): FAIL"; status=1; }; \
+	done; \
+	echo "=== equivalence-eco1"; $(MAKE) --no-print-directory equivalence-eco1 || { echo "=== equivalence-eco1: FAIL"; status=1; }; \
+	exit $$status
