@@ -87,6 +87,11 @@ The review table lists each finding. These changed the plan beyond the architect
 - **HBM base.** ``HBM_BASE`` lives in core-clock flops that a core reset alone does not clear, so a slice
   never spills into another slice's region after a reset of one side. Only the power-up reset (both resets
   together) clears it.
+- **HBM base guard (release 1.2).** A write to ``HBM_BASE`` while any queue holds a burst in HBM is refused
+  with PSLVERR, since the reads of those bursts would use the new base. The held state is the OR of the
+  queues' ``in_hbm`` flags, registered on ``clk_free`` one edge before it is used, because the OR spans the
+  queue state and meets 941 ps through spare cells only with that register. It was made as a metal-only ECO
+  on the spare cells of the base, and the interface note gives the outcomes at each edge.
 
 Rates and sizes
 ---------------
@@ -284,6 +289,82 @@ southern strip of 80.7 um holds the port logic, the arbiters and the queue state
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps, straps over the macros joined
 to their M4 pins, and M7 straps that are the block's supply pins.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the base layout carries spare cells, so that a small change after tape-out needs only the
+metal masks. ``flow/spares.tcl`` creates them after the first global placement, before the scan chains are
+stitched, in clusters on a square grid over the core. A grid point that falls within 4 um of an SRAM is
+skipped. The detailed placer then legalizes the clusters with the rest.
+
+The pitch is set by what a spare gate can drive in one cycle at SS. No point of the core is more than one
+pitch P (Manhattan) from a cluster, so a fix that takes a net to a spare gate and back adds up to 2P of wire.
+With the platform's signal wire of 32 ohm/um and 0.173 fF/um, a two-input gate of drive 1 gives about
+17 ps plus 6.4 ps/fF at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch
+     - Spare gate driving P of wire and one input (1 fF)
+     - Source driving the extra P
+     - Detour at SS
+   * - 30 um
+     - 17 + 6.4 x 6.2 + 2.5 = 59 ps
+     - 6.4 x 5.2 = 33 ps
+     - about 90 ps, a tenth of 941 ps
+   * - 60 um
+     - 17 + 6.4 x 11.4 + 10 = 100 ps
+     - 6.4 x 10.4 = 67 ps
+     - about 170 ps
+
+We take 30 um. The core of 261.95 x 174.69 um then holds a grid of 9 x 6 points, 12 of which lie on SRAMs,
+which leaves 42 clusters.
+
+A cluster holds what a small fix needs: a signal inverted or buffered, a term added to a gate, a two-way
+select, a compare bit and a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Each
+     - Use
+   * - ``INVx2``, ``BUFx2``
+     - 2, 2
+     - Inversion, buffering, a constant one
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - Added terms
+   * - ``AO21x1``, ``AO22x1``, ``OA21x2``
+     - 1, 1, 1
+     - AND-OR and OR-AND terms, a select with an inverter, two-input AND or OR with an input tied
+   * - ``AO333x1``, ``OA333x1``
+     - 1, 1
+     - Three-input AND or OR with the other inputs tied, for reductions
+   * - ``XOR2x1``
+     - 1
+     - Compare bit
+   * - ``SDFHx1``
+     - 2
+     - Registers on the leaf clocks of the two regions with the most flops in the cluster's square
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - Inputs of NAND and OR-AND gates go high, all others low, so both constants are at hand
+
+That is 18 cells a cluster and 756 in all, 0.84% of release 1.1's 90,169 placed cells, with 95.5 um2 of area.
+Utilization rises from 53.95% to 54.29%, within the 53.5% to 54.5% of the handed-off outline. Gates and
+ties are dont_touch. Flops are not, because the tree builder stops on a dont_touch flop, and they hang on
+their region's leaf tree like any other flop, so a flop taken into use later is already balanced. Where a
+square holds no flop, both take the region of the nearest one. All five regions get spare flops: ``gclk_in``
+32, ``gclk_mem`` 31, ``gclk_out`` 8, ``clk_free`` 11 and ``pclk`` 2.
+
+The spare flops are stitched into the scan chains like the others. A flop taken into use by a metal-only
+change is then already scanned, and the chains, their order file and the shift test need no change. In
+functional mode a spare flop loads its tied-low input and drives nothing but the next scan input, so it
+changes no function, which the equivalence proof of the base shows. The floorplan check counts the spares by
+kind and region and fails on a missing or incomplete cluster.
 
 Clocking
 --------
