@@ -206,3 +206,85 @@ named as in the testbench note.
        the entry takes it. This is a change after RTL freeze, listed in the plan with the case as its reason.
      - ``test=murphi`` with ``murphi_young_second``, ``make bench-age-selftest`` (the old rule fails the
        case), ``make model-pipeline``
+
+Review of the HBM base write guard
+----------------------------------
+
+The guard of release 1.2 changes the architecture, so it had the same review. The reader had only the
+requirements, the plan and the change (the interface note's section on ``HBM_BASE`` writes as first written,
+with a combinational guard, and the RTL terms), and stopped at four serious faults. The RTL then took the
+held state from a register on ``clk_free``, a cycle later, because the ECO's timing needed it, and the note
+was written again with the fixes below. Bench cases are those of ``test=hbm_base`` in the patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Slice A issues the read of its last held burst at edge E, software moves A to another region at
+       E + 1, and slice B is given A's old region 65 cycles later and spills to it while A's read of the same
+       address is still open (96 to 122 cycles). The same after a core reset of 40 ns.
+     - serious
+     - No change to the block: the guard is about the slice's own base. The note now says that the old
+       region may be given to another slice only once the last read data has returned on ``hbm_rd_*``, or,
+       after a core reset, once the controller's longest read latency has passed. The integration notes
+       repeat it.
+     - Not testable within one slice; stated for integration
+   * - G2
+     - Taken as if the per-queue held flags had to be built on spare cells: a 64-way select of 15-bit
+       pointers and 64 flags on spare flops, far from the queue state.
+     - none
+     - No fault: the base already keeps ``in_hbm`` per queue (set at allocation, cleared by the read of the
+       last burst) for the drain's move rule. The ECO only ORs the 64 flags, on 47 spare gates beside them,
+       into one spare flop on ``clk_free``.
+     - Run eco1-1 (the ECO's log lists each spare used), equivalence in the ECO's sign-off
+   * - G3
+     - Software stops ingress and egress to move a slice. A queue with a full head cache and bursts in HBM
+       is never refilled, so its bursts stay held and every write is refused.
+     - serious
+     - The note's procedure keeps the egress serving every queue until ``QUEUE_STATUS`` bits 15:0 read zero,
+       names a core reset alone as the way to drop the data, and tells software to bound its retries.
+     - ``test=hbm_base`` case accepted after the last read (egress serving)
+   * - G4
+     - Allocation and the read of the queue's last burst at the same edge: if the read's update came last,
+       the flag would clear while the new burst is held.
+     - serious as posed
+     - No fault in the RTL: the allocation's set has priority over the read's update in the queue state, and
+       the read's comparison takes a spill of the same queue into account. The note's table gives the edges.
+     - ``test=hbm_base`` first-allocation and last-read sweeps
+   * - G5
+     - With ``hbm_wr_ready`` low a burst is allocated but never appears at the ports, so the note's edge
+       outcomes cannot be told from the port history.
+     - minor
+     - The note gives the two cases that the ports decide and leaves the rest free, with every burst written
+       and read at one base in either outcome.
+     - ``test=hbm_base`` case held before its write (refused with ``hbm_wr_ready`` low)
+   * - G6
+     - A driver that rewrites its whole configuration during traffic now gets PSLVERR on ``HBM_BASE``.
+     - minor
+     - Kept: the guard does not compare values, so that it stays a few gates. The note says so and tells
+       software to leave ``HBM_BASE`` out of such a rewrite.
+     - ``test=hbm_base`` case refused, value already there
+   * - G7
+     - Traffic that arrives before ``HBM_BASE`` is written spills into region zero, and under load the late
+       write is refused for good.
+     - minor
+     - The note requires ``HBM_BASE`` to be written before any traffic.
+     - Stated; the bench writes it first in every run
+   * - G8
+     - The core takes a write, then an APB reset abandons the access. "Nothing changes" in the note's APB
+       reset row was wrong.
+     - minor
+     - The row now says that a write already taken stays done, accepted or refused, and that software reads
+       ``HBM_BASE`` back.
+     - ``test=hbm_base`` case after an APB reset alone
+
+The patched bench also reported two weaknesses of the note, which stand as written: a read issued while an
+earlier request waits on a stalled ``hbm_rd_req_*`` port carries the old base although its request appears
+after an accepted write (no run writes ``HBM_BASE`` with that port stalled), and a write in the first four
+``pclk`` cycles after a core reset fails with PSLVERR for the reset, which software cannot tell from a refusal.
