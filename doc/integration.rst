@@ -7,8 +7,12 @@ after routing (taps, fill and decap cells excluded), on a regionally gated clock
 gives the top level what it needs to place, power, clock, time and test the block. The ports and their
 protocols are specified in the Wasat-VOQ interface note, and the internals in the plan.
 
-The figures come from the final routed database, run route-14 (commit 1613aa1), and from the sign-off's
-extraction and timing of that layout in run signoff-8. In signoff-8 the worst setup and hold slack over both
+Release 1.2 adds spare cells to the base layout (run route-15, signed off in run signoff-10) and the
+``HBM_BASE`` guard as a metal-only ECO on them (level ``wasat_voq_eco1``). Its outline, pins, supplies and
+clock plan are those of release 1.1, and the sections below that name route-14 and signoff-8 still give
+release 1.1's figures, since the hand-off views of release 1.2 were not built. The figures come from the
+final routed database, run route-14 (commit 1613aa1), and from the sign-off's extraction and timing of that
+layout in run signoff-8. In signoff-8 the worst setup and hold slack over both
 modes and all three corners are +40.2 ps and +4.3 ps. Route-14 was rebuilt from synthesis after the tail cache
 fix of commit d344615, on the outline, pins and clock trunk plan of route-12. Its abstract (LEF) is the same
 file as route-12's, so the outline, pins and supplies did not change.
@@ -343,10 +347,71 @@ HBM base
 
 ``HBM_BASE`` (offset 0x004, bits 7:0) is the top byte of every burst address, so each slice sharing the HBM
 stacks must get its own value. The power-up reset clears it to 0x00, and software must write it before any
-traffic. It must not be changed while any queue holds bursts in HBM, because the reads of those bursts would
-use the new base. A write takes effect when the core takes it, before the APB access completes, so bursts
-issued during the access can carry either base. A core reset alone keeps it, so that a slice never writes
-into another slice's region after a reset of one side.
+traffic. From release 1.2 the block refuses a write to it, with ``apb_pslverr`` and no change, while any queue
+holds a burst in HBM (allocated for a spill and its read not yet issued), judged one ``clk_core`` edge before
+the core takes the write. The interface note gives the outcome at each edge. A core reset alone keeps the
+base, so that a slice never writes into another slice's region after a reset of one side.
+
+To move a slice, software stops ingress, lets the egress serve every queue until each queue's
+``QUEUE_STATUS`` bits 15:0 read zero, and then writes ``HBM_BASE``, or applies a core reset alone if the data
+may be dropped. The old region may go to another slice only once this slice's last read data has returned,
+or, after a core reset, once the controller's longest read latency has passed.
+
+Spare cells
+-----------
+
+The base layout of release 1.2 holds 42 clusters of spare cells on a 30 um grid over the standard-cell area
+(the plan derives pitch and mix). Each cluster is named ``spare_C_R_*`` after its grid column C (west to east,
+x = 14.21 + 30 C um from the die's origin) and row R (south to north, y = 14.46 + 30 R um). Gates and ties are
+dont_touch. Counts in the base as routed (route-15), with gates counted in the region of their cluster's
+first flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - ``gclk_in``
+     - ``gclk_mem``
+     - ``gclk_out``
+     - ``clk_free``
+     - ``pclk``
+   * - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, each
+     - 34
+     - 36
+     - 10
+     - 4
+     - 0
+   * - ``AO21x1``, ``AO22x1``, ``AO333x1``, ``OA21x2``, ``OA333x1``, ``XOR2x1``, each
+     - 17
+     - 18
+     - 5
+     - 2
+     - 0
+   * - ``SDFHx1`` flops, by their own clock
+     - 32
+     - 31
+     - 8
+     - 11
+     - 2
+   * - ``TIELOx1`` and ``TIEHIx1``, each
+     - 42 in all
+     -
+     -
+     -
+     -
+
+The first ECO (``wasat_voq_eco1``, the ``HBM_BASE`` guard) used 45 gates and one ``clk_free`` flop of 13
+clusters around the queue state and the APB registers, so these counts are those of the base. To use a
+spare in a later change:
+
+- Take the nearest free spare of the kind (its output pin is open), clear its dont_touch, move its inputs
+  from the cluster's ``_low`` or ``_high`` tie net to the signals, and connect its output. Inputs that the
+  function does not use stay on a tie: AND-OR gates as AND with the other products low, OR-AND gates as AND
+  with the other sums' inputs low, or as OR with the other sums high.
+- A spare flop already hangs on its region's leaf tree and on a scan chain, so only its D input and its QN
+  loads change. Its QN is also the next scan input, which stays.
+- Route only the touched nets, with all other wires held, as ``flow/eco_route.tcl`` does, and prove the
+  result against the changed RTL.
 
 Power and IR drop
 -----------------
