@@ -1,11 +1,10 @@
 include = "signoff/wasat_voq.limits.toml"
 design = "designs/wasat_voq.json"
 
-# Reckoned for the mutant check's undecided steps, four proofs of 20 s CPU and seven set-aside analyses of
-# 34 s in the release draw (318 s at patience 1). At 7 they would take at most 2,230 s, within the 3,380 to
-# 3,670 s that the constraint checks take beside them in a whole run, and CI's source sign-off would grow by
-# at most 32 minutes. In run mut-5 the proofs kept their 20 s and 34 s limits at this value.
-patience = 7
+# A whole run of either level passed at patience 1 (signoff-7, about 3,000 s, with the constraint checks
+# the longest), and run mut-5 showed that a larger value lengthens no mutant proof. A larger value only
+# finds a hung tool later, so it stays at 1. Run signoff-10 still ran at 7.
+patience = 1
 
 # The build folder can be moved for a trial layout: signoff run ... -D build=FOLDER
 [vars]
