@@ -319,10 +319,39 @@ Young-flag change and release 1.1 (RTL d344615, outline held at release 1.0's):
      - 0
      - 12,102
 
-The record of these runs is `Young-flag change and release 1.1`_, and of mut-5 also `Mutants`_.
+   * - route-15, signoff-10
+     - release 1.1's RTL, spare cells (da45b11)
+     - GDS, ``make signoff`` of the base (SIGNOFF PASS)
+     - +35.7
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 12,258
+   * - eco1-1, eco1-2, eco1-3
+     - patch in ``eco/``, registered guard
+     - ECO route: neighbours moved (243 nets); stopped at a shut-in pin; 149 nets, 0 violations
+     - -
+     - -
+     - -
+     - 0
+     - 12,258
+   * - eco1_frozen, eco1_lt, eco1-s1, eco1-s2
+     - ECO of eco1-3
+     - frozen 7 of 7, logic and timing pass; eco1-s1 killed when memory ran out; eco1-s2 whole sign-off
+     - (see the record)
+     - -
+     - -
+     - -
+     - 12,258
+
+The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and of mut-5 also `Mutants`_.
 
 .. _Young-flag change and release 1.1: young_flag.rst
 
 .. _Closure at the specification's outline: closure.rst
 
 .. _First full pass: first_pass.rst
+
+The record of route-15 to eco1-s2 is `Spare cells and the first ECO`_.
+
+.. _Spare cells and the first ECO: spares_eco.rst

@@ -1,0 +1,113 @@
+Spare cells and the first ECO
+=============================
+
+Release 1.2 puts spare cells into the base layout and then makes the ``HBM_BASE`` write guard as a
+metal-only ECO on them. All runs here used the RTL of release 1.1 for the base and the patch in ``eco/`` for
+the ECO, on one build folder at 8 threads for the base flow and 4 for the ECO.
+
+Base with spare cells (route-15, signoff-10)
+--------------------------------------------
+
+``flow/spares.tcl`` first stopped the placement stage twice: once on a grid square with no scan flop in it
+(the corner square at the south-west), which now takes the nearest flop's region, and once because the tie
+nets were made dont_touch before the spare flops' data pins were connected to them. The third call placed 42
+clusters of 18 cells (95.5 um2), and the flow went on to GDS in 3.5 minutes. The floorplan check counted the
+clusters by kind and region and failed, as it must, on a copy without the first cluster (``missing cluster at
+grid points: {0 0}``).
+
+signoff-10 ran ``make signoff`` of the base alone (4 threads, 3,102 s): SIGNOFF PASS, 29 passed and 5 N/A,
+and the own checks passed. Against signoff-9 (release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-9
+     - signoff-10
+   * - Setup slack, worst mode and corner (ps)
+     - +40.2
+     - +35.7
+   * - Hold slack (ps)
+     - +4.3
+     - +5.3
+   * - Cell area (um2)
+     - 12,102
+     - 12,258
+   * - Utilization (own check)
+     - 53.95%
+     - 54.29%
+   * - Power (mW)
+     - 74.6
+     - 74.8
+   * - Timed endpoints
+     - 52,143
+     - 52,311
+   * - Insertion at SS, skew (own clock report)
+     - 273.6, 17.7 ps
+     - see the excerpt
+   * - Scan chains
+     - 24 of 489 to 490 flops
+     - 24 of 489 to 490 flops (84 spare flops among 11,745)
+
+The sign-off's equivalence and RTL checks passed with the spares present, and the project's own proof of
+the placed netlist against the RTL (``make equivalence-ci``) gave EQUIVALENT in 16 s, so the spares change
+no function. The record check passed without a new record, since every figure stayed within 2%.
+
+The ECO (eco1-1 to eco1-3)
+--------------------------
+
+The change ORs the 64 ``in_hbm`` flags of the queue state into the hold and error terms of the APB
+registers. ``flow/eco_guard.tcl`` finds the base's terms from the ``HBM_BASE`` flops' data pins and builds
+the OR from AND gates on the flags' QN outputs.
+
+- **Combinational guard.** The first build put the tree straight into the hold term. At placement estimate
+  with ideal clocks the path from ``u_queue_state.in_hbm[4]`` to ``u_apb_regs.hbm_base[4]`` missed by
+  146 ps: five levels of x1 spare gates spread over 90 um took 670 ps. The RTL now registers the held state
+  on ``clk_free`` a cycle before use, on a spare flop; the tree's path into it then had +204 ps and the
+  register's path into ``HBM_BASE`` +477 ps at the same estimate. The interface note gives the later edges.
+- **eco1-1, router holds nothing.** Global route in incremental mode, the touched nets' wires destroyed, then
+  detailed route: 0 violations, but 243 nets had other wires than in the base, 106 of them not touched by the
+  change. The router moves neighbours to make way, as the sign-off's closing notes warn.
+- **eco1-2, all other nets special.** From the edited DEF every net that kept its wires became special
+  wiring with the same shapes, so that only the 137 touched nets were routed. The router stopped at once:
+  ``No access point for spare_5_0_ao22x1_0/Y``, an open spare output under the held metal of others.
+  Releasing every net with M1 to M3 metal within 0.1 um of a touched pin routed clean but released 1,929 nets,
+  and M1 and M2 on the pins alone still 244.
+- **eco1-3, release at the faults only.** The route step now stops at each shut-in pin or at violations it
+  cannot clear, and make adds that pin, or a box of 0.2 um around each violation, to the list of places whose
+  held nets are routed again. Three calls: the shut-in pin released 4 nets, and 7 violations at one cluster's
+  pin corner (x 193.6 um, y 13.9 um, M2) released 8 more. 149 nets were routed, with 0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets routed
+     - Untouched nets routed
+     - Violations
+   * - eco1-1
+     - 243
+     - 106
+     - 0
+   * - eco1-2
+     - 137
+     - 0
+     - stopped, shut-in pin
+   * - eco1-3
+     - 149
+     - 12
+     - 0
+
+The 12 untouched nets of eco1-3 are ``_034844_``, ``net10673``, ``net12982`` and ``net15177`` over the shut-in
+pin, and ``_066380_``, ``clknet_leaf_23__013720_``, ``net13035``, ``net14912``, ``net2619``, ``net5520``,
+``net13861`` and ``net2545`` at the violations. One is a leaf net of the ``gclk_in`` tree, whose cells and
+sinks stay. The change routes on M1 to M7, so no signal layer is left unchanged. The ECO used 45 spare gates
+and one spare flop in 13 clusters and no other cell.
+
+The ECO's sign-off checks before the whole run (eco1_frozen, eco1_lt) gave: frozen 7 of 7 (ports,
+placement, base layers, pins, pin order, outline and clock tree unchanged; 0 cells added, removed, resized
+or moved; 146 nets rerouted), and structure, crossings, equivalence, RTL, electrical and slack passed.
+
+The project's own proof of the ECO's routed netlist against the patched RTL, with the base's settings and
+the base's synthesis stages as hints, ended INCONCLUSIVE after 344 s: the checker found no partner for the
+new register (``base_open``) among the candidate's registers, whose name is the spare flop's.
