@@ -106,7 +106,13 @@ equivalence-eco1: $(ECO1_BUILD)/final_check_functional.v $(ECO1_JSON)
 # SIGN-OFF OF THE LEVEL
 ECO1_SIGNOFF_CONFIG = signoff/wasat_voq_eco1.toml
 ECO1_OWN_CHECKS = check-targets clock-report scan-shift four-state
-ECO1_CHECK_VARIABLES = BUILD=$(ECO1_BUILD) RESULTS=$(ECO1_RESULTS) SCAN_CHAINS=$(RESULTS)/scan_chains.tsv
+# The checks read the ECO's views and write to its folder; the build folder itself stays the base's, so that
+# no flow step of the base is redone for them.
+ECO1_CHECK_VARIABLES = TARGETS_DEF=$(ECO1_BUILD)/final.def TARGETS_DIR=$(ECO1_BUILD)/targets \
+	CLOCK_LAYOUT=$(ECO1_RESULTS)/6_final.odb CLOCK_SPEF_SS=$(ECO1_RESULTS)/6_final.spef \
+	CLOCK_REPORTS=$(ECO1_BUILD)/reports/clock SCAN_NETLIST=$(ECO1_BUILD)/final.v \
+	SCAN_CHAINS=$(RESULTS)/scan_chains.tsv SCAN_BUILD=$(ECO1_BUILD)/scan_shift \
+	FOUR_STATE_NETLIST=$(ECO1_BUILD)/final.v FOUR_STATE_DIR=$(ECO1_BUILD)/four_state
 
 .PHONY: signoff-sources-eco1 early-eco1 signoff-eco1
 signoff-sources-eco1: $(ECO1_JSON)
