@@ -15,3 +15,19 @@ wasat_voq,setup_slack_ns,0.040208
 wasat_voq,synth_cells,75658
 wasat_voq,timed_endpoints,52111
 wasat_voq,wire_length_um,1.10449e+06
+wasat_voq_eco1,bench_hit_latency_cycles,4
+wasat_voq_eco1,bench_in_beats_per_kcycle,845
+wasat_voq_eco1,bench_out_cells_per_kcycle,1000
+wasat_voq_eco1,cell_area_um2,12257.5
+wasat_voq_eco1,core_area_um2,45760.7
+wasat_voq_eco1,die_area_um2,48052.4
+wasat_voq_eco1,excepted_endpoints,212
+wasat_voq_eco1,exceptions,12
+wasat_voq_eco1,hold_slack_ns,0.005332
+wasat_voq_eco1,max_delays_ns,0.941
+wasat_voq_eco1,period_ns,0.941
+wasat_voq_eco1,power_mw,74.8253
+wasat_voq_eco1,setup_slack_ns,0.034911
+wasat_voq_eco1,synth_cells,75390
+wasat_voq_eco1,timed_endpoints,52313
+wasat_voq_eco1,wire_length_um,1.10991e+06

@@ -111,3 +111,14 @@ or moved; 146 nets rerouted), and structure, crossings, equivalence, RTL, electr
 The project's own proof of the ECO's routed netlist against the patched RTL, with the base's settings and
 the base's synthesis stages as hints, ended INCONCLUSIVE after 344 s: the checker found no partner for the
 new register (``base_open``) among the candidate's registers, whose name is the spare flop's.
+
+The ECO's whole sign-off (eco1-s1, eco1-s2)
+-------------------------------------------
+
+eco1-s1 was killed by the kernel when memory ran out, six minutes in, because two partial sign-off runs, an
+early run and the equivalence proof ran beside it. The equivalence retry with the patched synthesis as
+hints was stopped then as well. eco1-s2 ran alone with ``--record`` (3,453 s): SIGNOFF PASS, 29 passed and
+5 not applicable. Setup +34.9 ps at SS (the base's +35.7), hold +5.3 ps at FF, IR drop 0.86%, power 74.8 mW,
+timed endpoints 52,313. The mutant draw on the patched RTL caught 29 of 30 and 18 of 20, and the main bench
+alone 26 of 30; its survivors are release 1.1's (27, 104, 106), and no drawn mutant fell on the guard. The
+ECO's own checks (targets, clock report at SS and FF, scan shift through 24 chains, four-state) passed.
