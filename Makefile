@@ -25,6 +25,9 @@ signoff-sources:
 # Each gets the sign-off command and the project's own checks of the targets that the command does not
 # measure. Every part runs, and the target fails if any of them fails.
 OWN_CHECKS = check-targets clock-report scan-shift four-state
+# Both levels are judged at the release bars, where nothing may be open and the mutant check counts the
+# main bench alone. SIGNOFF_OPTIONS= gives the working bars, and --record is refused with --release.
+SIGNOFF_OPTIONS ?= --release
 
 .PHONY: signoff signoff-base
 signoff:
@@ -35,7 +38,7 @@ signoff:
 
 signoff-base: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 	@status=0; \
-	(cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG)) || status=1; \
+	(cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS)) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		echo "=== $$check"; $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
 	done; \
@@ -44,3 +47,25 @@ signoff-base: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: signoff-sources ci-place ci-place-selftest equivalence-ci early check-floorplan check-floorplan-selftest
+
+# HAND-OFF OF THE RELEASED DESIGN
+# make handoff builds the views from the ECO's routed database, which its own sign-off must have passed;
+# make handoff-base builds the base's. The ECO's stamps are checked besides the base's stages.
+ECO1_HANDOFF_VARIABLES = HANDOFF_BUILD=$(ECO1_BUILD) HANDOFF_RESULTS=$(ECO1_RESULTS) HANDOFF_RTL="$(ECO1_RTL)" \
+	HANDOFF_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(DESIGN)_$(ECO1) HANDOFF_LAST_STAMP=$(ECO1_STAMPS)/eco.sum \
+	HANDOFF_MORE_STAMPS="$(ECO1_STAMPS)/sources.sum $(ECO1_STAMPS)/eco.sum"
+
+.PHONY: handoff handoff-base handoff-selftest port-latency-eco1
+handoff:
+	@$(MAKE) --no-print-directory handoff-views $(ECO1_HANDOFF_VARIABLES)
+
+handoff-base:
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-selftest:
+	@$(MAKE) --no-print-directory handoff-check-selftest $(ECO1_HANDOFF_VARIABLES)
+
+# The per-port latency table of the released design
+port-latency-eco1:
+	@$(MAKE) --no-print-directory port-latency LATENCY_LAYOUT=$(ECO1_RESULTS)/6_final.odb \
+		LATENCY_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(DESIGN)_$(ECO1) LATENCY_REPORTS=$(ECO1_BUILD)/reports/port_latency

@@ -1,9 +1,16 @@
 # HAND-OFF VIEWS
 # GDS, LEF abstract, port timing models, netlists, parasitics and constraints of the signed-off routed
 # design, into $(HANDOFF). Nothing here rebuilds the flow: the target fails when the routed design is
-# missing or stale, or when the sign-off did not pass on it.
-HANDOFF = $(BUILD)/handoff
-HANDOFF_WORK = $(BUILD)/handoff_work
+# missing or stale, or when the sign-off did not pass on it. handoff-views makes the base's views by
+# default; the released design's (make handoff) sets the folders, stamps and sign-off of its level.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_RTL ?= $(RTL_FILES)
+# The stamp that the routed design must be newer than, and stamps checked besides the base's stages
+HANDOFF_LAST_STAMP ?= $(STAMPS)/finish.sum
+HANDOFF_MORE_STAMPS ?=
+HANDOFF = $(HANDOFF_BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_BUILD)/handoff_work
 HANDOFF_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/$(DESIGN)
 # Set to 1 on a trial database, to take a sign-off run with --only (PARTIAL) or with open items.
 HANDOFF_TRIAL ?=
@@ -12,7 +19,7 @@ HANDOFF_TOLERANCE ?= 10
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_CHECK_CORNERS = SS FF
-HANDOFF_DB = $(RESULTS)/6_final.odb
+HANDOFF_DB = $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_STAGES = synth floorplan place cts route finish
 HANDOFF_COMPARE = $(PYTHON) $(PROJECT_ROOT)/scripts/handoff_compare.py
 corner_libs = $(subst _SS_,_$(1)_,$(SLOW_LIBS))
@@ -59,13 +66,13 @@ define handoff_compare
 		--model $(2) --block $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_WORK)/flat_$(1)_$(corner).tsv)
 endef
 
-.PHONY: handoff handoff-inputs handoff-check-selftest
-handoff: handoff-inputs
+.PHONY: handoff-views handoff-inputs handoff-check-selftest
+handoff-views: handoff-inputs
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 
 # Layout and netlists
-	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(HANDOFF_BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
 	@HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF) HANDOFF_WRAPPER=$(HANDOFF_WORK)/wrapper.v \
 		$(LAYOUT) $(PROJECT_ROOT)/scripts/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
@@ -86,7 +93,7 @@ handoff: handoff-inputs
 	$(foreach mode,$(HANDOFF_MODES),grep '^set_driving_cell ' $(PROJECT_ROOT)/constraints/$(mode).sdc > $(HANDOFF_WORK)/$(mode)_driving.sdc;)
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call line,$(call handoff_model,$(mode),$(corner)))))
 	@for lib in $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(call lower,$(corner)).lib)); do \
-		$(HANDOFF_COMPARE) pins --rtl $(RTL_FILES) --top $(DESIGN) --lib $$lib --lef $(HANDOFF)/$(DESIGN).lef || exit 1; \
+		$(HANDOFF_COMPARE) pins --rtl $(HANDOFF_RTL) --top $(DESIGN) --lib $$lib --lef $(HANDOFF)/$(DESIGN).lef || exit 1; \
 	done
 
 # Constraints as the top reads them
@@ -108,9 +115,14 @@ handoff: handoff-inputs
 # The routed design must come from the checkout's inputs (the flow's content stamps, checked again),
 # and the sign-off must have passed on the same DEF.
 handoff-inputs:
-	@for file in $(HANDOFF_DB) $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v; do \
+	@for file in $(HANDOFF_DB) $(HANDOFF_BUILD)/final.def $(HANDOFF_BUILD)/final.gds $(HANDOFF_BUILD)/final.v; do \
 		test -f $$file || { echo "Hand-off: no $$file, run make finish first"; exit 1; }; \
-		test $$file -nt $(STAMPS)/finish.sum || { echo "Hand-off: $$file is older than its stamp, run make finish"; exit 1; }; \
+		test $$file -nt $(HANDOFF_LAST_STAMP) || { echo "Hand-off: $$file is older than its stamp $(HANDOFF_LAST_STAMP)"; exit 1; }; \
+	done
+	@for stamp in $(HANDOFF_MORE_STAMPS); do \
+		test -f $$stamp || { echo "Hand-off: no stamp $$stamp"; exit 1; }; \
+		sha256sum --quiet -c $$stamp 2>/dev/null \
+			|| { echo "Hand-off: $$stamp was made from other inputs than the checkout's"; exit 1; }; \
 	done
 	@for stage in $(HANDOFF_STAGES); do \
 		stamp=$(STAMPS)/$$stage.sum; \
@@ -124,7 +136,8 @@ handoff-inputs:
 		test "$$(tail -n 1 $(STAMPS)/$$stage.sum)" = '$(DONT_USE_CELLS)' \
 			|| { echo "Hand-off: the $$stage stage was run with other cells left out"; exit 1; }; \
 	done
-	@cmp -s $(BUILD)/final.def $(RESULTS)/6_final.def || { echo "Hand-off: $(BUILD)/final.def is not the flow's final DEF"; exit 1; }
+	@cmp -s $(HANDOFF_BUILD)/final.def $(HANDOFF_RESULTS)/6_final.def \
+		|| { echo "Hand-off: $(HANDOFF_BUILD)/final.def is not the flow's final DEF"; exit 1; }
 	@report=$(HANDOFF_SIGNOFF)/report.json; \
 	test -f $$report || { echo "Hand-off: no sign-off report $$report, run make signoff"; exit 1; }; \
 	verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$report); \
@@ -136,18 +149,18 @@ handoff-inputs:
 		fi; \
 	fi; \
 	read=$$(sed -n 's/^set ::so::def "\(.*\)"$$/\1/p' $(HANDOFF_SIGNOFF)/layout/export.tcl 2>/dev/null); \
-	[ -n "$$read" ] && [ "$$(realpath -m "$$read")" = "$$(realpath $(BUILD)/final.def)" ] \
-		|| { echo "Hand-off: the sign-off in $(HANDOFF_SIGNOFF) read another DEF than $(BUILD)/final.def"; exit 1; }; \
-	ours=$$(sed -n '/^COMPONENTS /,$$p' $(BUILD)/final.def | sha256sum); \
+	[ -n "$$read" ] && [ "$$(realpath -m "$$read")" = "$$(realpath $(HANDOFF_BUILD)/final.def)" ] \
+		|| { echo "Hand-off: the sign-off in $(HANDOFF_SIGNOFF) read another DEF than $(HANDOFF_BUILD)/final.def"; exit 1; }; \
+	ours=$$(sed -n '/^COMPONENTS /,$$p' $(HANDOFF_BUILD)/final.def | sha256sum); \
 	theirs=$$(sed -n '/^COMPONENTS /,$$p' $(HANDOFF_SIGNOFF)/layout/final.def 2>/dev/null | sha256sum); \
 	test -f $(HANDOFF_SIGNOFF)/layout/final.def && [ "$$ours" = "$$theirs" ] \
-		|| { echo "Hand-off: $(BUILD)/final.def has changed since the sign-off in $(HANDOFF_SIGNOFF)"; exit 1; }
+		|| { echo "Hand-off: $(HANDOFF_BUILD)/final.def has changed since the sign-off in $(HANDOFF_SIGNOFF)"; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 		for file in parasitics/$$corner.spef timing/$$mode/$$corner/sta.tsv timing/$$mode/$$corner/effective.sdc; do \
 			test -f $(HANDOFF_SIGNOFF)/$$file || { echo "Hand-off: the sign-off kept no $(HANDOFF_SIGNOFF)/$$file"; exit 1; }; \
 		done; \
 	done; done
-	@echo "Hand-off: $(BUILD) matches the checkout and its sign-off in $(HANDOFF_SIGNOFF)"
+	@echo "Hand-off: $(HANDOFF_BUILD) matches the checkout and its sign-off in $(HANDOFF_SIGNOFF)"
 
 # MODEL CHECK SELF-TEST
 # A copy of the functional SS model with one input's setup arc taken out must fail the check with that
