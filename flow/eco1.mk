@@ -99,9 +99,22 @@ $(ECO1_BUILD)/final_check_functional.v: $(ECO1_BUILD)/final.def
 	PLACED_DB=$(ECO1_RESULTS)/6_final.odb OUT=$(ECO1_BUILD)/final_check $(LAYOUT) $(PROJECT_ROOT)/flow/write_placed.tcl \
 		> $(ECO1_BUILD)/logs/write_check.log 2>&1 || (tail -20 $(ECO1_BUILD)/logs/write_check.log; exit 1)
 
+# The spare flop that holds base_open keeps its spare name in the layout. The proof's copy of the netlist
+# gives it the name that synthesis gives the RTL's register, so that the checker can pair the two; a name
+# changes no function. The copy must differ from the netlist in that one name and nowhere else.
+$(ECO1_BUILD)/final_check_named.v: $(ECO1_BUILD)/final_check_functional.v
+	@flop=$$(sed -n 's/^ECO: \(spare_[0-9]*_[0-9]*_flop_[0-9]*\) registers .*/\1/p' $(ECO1_WORK)/edit.log); \
+	test -n "$$flop" || { echo "No spare flop named in $(ECO1_WORK)/edit.log"; exit 1; }; \
+	sed 's/^\( *SDFH[A-Za-z0-9_]*\) '"$$flop"' (/\1 \\u_apb_regs.base_open$$_DFF_P_  (/' $< > $@.new; \
+	test "$$(diff $< $@.new | grep -c '^[<>]')" = 2 \
+		|| { echo "Renaming $$flop did not change exactly one line of $<"; exit 1; }; \
+	grep -q '^ *SDFH[A-Za-z0-9_]* \\u_apb_regs\.base_open\$$_DFF_P_  (' $@.new \
+		|| { echo "No register named u_apb_regs.base_open in $@.new"; exit 1; }; \
+	mv $@.new $@; echo "Equivalence: $$flop named u_apb_regs.base_open in $@"
+
 .PHONY: equivalence-eco1
-equivalence-eco1: $(ECO1_BUILD)/final_check_functional.v $(ECO1_JSON)
-	$(call run_equivalence,$(realpath $(ECO1_BUILD))/equivalence,$<,$(ECO1_RTL),$(BUILD)/synth_stages)
+equivalence-eco1: $(ECO1_BUILD)/final_check_named.v $(ECO1_JSON)
+	$(call run_equivalence,$(realpath $(ECO1_BUILD))/equivalence,$<,$(ECO1_RTL),$(ECO1_BUILD)/synth_stages)
 
 # SIGN-OFF OF THE LEVEL
 ECO1_SIGNOFF_CONFIG = signoff/wasat_voq_eco1.toml
