@@ -2,31 +2,33 @@ Wasat-VOQ integration
 =====================
 
 Wasat-VOQ is the virtual-output-queue tail and head cache slice of the line card's packet buffer. It is one
-flat hard block, ``wasat_voq``, in ASAP7, with eight fakeram7_64x256 SRAMs and about 90,200 standard cells
-after routing (taps, fill and decap cells excluded), on a regionally gated clock trunk at 941 ps. This note
-gives the top level what it needs to place, power, clock, time and test the block. The ports and their
-protocols are specified in the Wasat-VOQ interface note, and the internals in the plan.
+flat hard block, ``wasat_voq``, in ASAP7, with eight fakeram7_64x256 SRAMs and 91,594 standard cells after
+routing in run eco1-3 (taps, fill and decap cells excluded, the 756 spare cells included), on a regionally
+gated clock trunk at 941 ps. This note gives the top level what it needs to place, power, clock, time and
+test the block. The ports and their protocols are specified in the Wasat-VOQ interface note, and the
+internals in the plan.
 
-Release 1.2 adds spare cells to the base layout (run route-15, signed off in run signoff-10) and the
-``HBM_BASE`` guard as a metal-only ECO on them (level ``wasat_voq_eco1``). Its outline, pins, supplies and
-clock plan are those of release 1.1, and the sections below that name route-14 and signoff-8 still give
-release 1.1's figures, since the hand-off views of release 1.2 were not built. The figures come from the
-final routed database, run route-14 (commit 1613aa1), and from the sign-off's extraction and timing of that
-layout in run signoff-8. In signoff-8 the worst setup and hold slack over both
-modes and all three corners are +40.2 ps and +4.3 ps. Route-14 was rebuilt from synthesis after the tail cache
-fix of commit d344615, on the outline, pins and clock trunk plan of route-12. Its abstract (LEF) is the same
-file as route-12's, so the outline, pins and supplies did not change.
+The layout of release 1.2 is the ECO level ``wasat_voq_eco1``. It is the base layout of run route-15,
+which adds spare cells to release 1.1 and was signed off in run signoff-10, with the ``HBM_BASE`` write
+guard mapped onto the spares by a metal-only ECO in run eco1-3 (the patch of commit c9ae84d). The whole
+sign-off of the ECO level is run eco1-s2. The figures below come from the final routed database of
+eco1-3 and from eco1-s2's extraction and timing of that layout, and each section names its run. In eco1-s2
+the worst setup and hold slack over both modes and all three corners are +34.9 ps and +5.3 ps.
+
+The ECO adds, removes, resizes and moves no cell, and its pins and supply wiring are those of route-15. The
+abstract (LEF) built from the ECO in the hand-off trial run handoff-eco-1 is the same file as release 1.1's
+(sha256 75203d26b820a214), so the outline, pins and supplies have not changed since release 1.1.
 
 Outline and pins
 ----------------
 
-The die is 268.43 x 179.01 um with the long side south (run route-14). The core is 261.95 x 174.69 um, with
+The die is 268.43 x 179.01 um with the long side south (run eco1-3). The core is 261.95 x 174.69 um, with
 its lower left corner at (3.24, 2.16) um. The eight SRAMs fill the north half of the core in two blocks, the
 tail cache at the north-west and the head cache at the north-east, and the port logic lies in the south strip
 below them.
 
 Every signal pin is a 24 x 84 nm shape at the die edge, on M4 at the west and east edges and on M5 at the
-south and north edges. The pins below are read from the routed DEF of run route-14 (pin centres, in um along
+south and north edges. The pins below are read from the routed DEF of run eco1-3 (pin centres, in um along
 the edge), and they follow the order that ``flow/pins.tcl`` gives each group. The pitch is the mean spacing,
 since the pins sit on the routing tracks.
 
@@ -82,7 +84,7 @@ Supplies
 
 The block has two supply pins, ``VDD`` with 12 straps on M7 and ``VSS`` with 13. A strap is 0.544 um wide and
 runs the full core height (y 2.15 to 176.86 um), and the straps repeat every 21.6 um, with ``VSS`` centred at
-x = 5.24 + 21.6 k um (k = 0 to 12) and ``VDD`` at x = 6.264 + 21.6 k um (k = 0 to 11), in run route-14. There
+x = 5.24 + 21.6 k um (k = 0 to 12) and ``VDD`` at x = 6.264 + 21.6 k um (k = 0 to 11), in run eco1-3. There
 is no thirteenth ``VDD`` strap, because its place at x = 265.46 um lies past the core's east edge at
 265.19 um. The top level's M8 straps cross them and connect through V7 vias, and its M9 straps feed M8.
 Inside the block the grid has M1 and M2 rails on every row, M5 straps every 5.4 um, M6 every 10.8 um and M7
@@ -92,8 +94,9 @@ Routing layers
 --------------
 
 The block uses M1 to M7. Signals are routed on M2 to M7, and M1 carries only the cell pins and the rails.
-M8 and M9 are left to the top level, which must not route on M7 or below over the block. Run route-14 has
-1,104.5 mm of signal wire:
+M8 and M9 are left to the top level, which must not route on M7 or below over the block. Run eco1-3 has
+1,109.9 mm of signal wire. The lengths are the sums of the routed segments of the signal nets in its DEF,
+without vias and supply wiring, and they equal the wire lengths per layer of its sign-off, eco1-s2:
 
 .. list-table::
    :header-rows: 1
@@ -106,12 +109,12 @@ M8 and M9 are left to the top level, which must not route on M7 or below over th
      - M6
      - M7
    * - Wire (mm)
-     - 129.4
-     - 221.4
-     - 227.1
-     - 197.0
-     - 208.9
-     - 120.7
+     - 128.5
+     - 221.1
+     - 231.0
+     - 199.4
+     - 210.0
+     - 120.0
 
 Clocks
 ------
@@ -143,9 +146,10 @@ from its gate. The ``pclk`` tree is padded to the depth of the ``clk_core`` tree
      - scan shift
 
 The insertion delay is the late clock arrival at the registers and SRAM clock pins, counted from the clock
-pin with the derates of the functional SDC. These figures are from the clock report on run route-14 with the
-sign-off's extracted parasitics of run signoff-8 (``make clock-report`` with ``CLOCK_SPEF_SS`` and
-``CLOCK_SPEF_FF`` set to them):
+pin with the derates of the functional SDC. These figures are from the clock report on the routed database
+of run eco1-3 with the sign-off's extracted parasitics of run eco1-s2 (``make clock-report`` with
+``CLOCK_LAYOUT`` set to the ECO's database and ``CLOCK_SPEF_SS`` and ``CLOCK_SPEF_FF`` to the sign-off's
+SPEF files):
 
 .. list-table::
    :header-rows: 1
@@ -158,39 +162,40 @@ sign-off's extracted parasitics of run signoff-8 (``make clock-report`` with ``C
      - FF mean (ps)
      - FF max (ps)
    * - ``clk_core``
-     - 258.9
-     - 268.8
-     - 275.5
-     - 165.8
-     - 175.8
-     - 183.9
+     - 260.2
+     - 266.4
+     - 271.3
+     - 165.6
+     - 172.6
+     - 179.9
    * - ``pclk``
-     - 278.0
-     - 281.0
-     - 283.6
-     - 176.0
-     - 179.0
-     - 181.8
+     - 272.9
+     - 278.7
+     - 280.4
+     - 175.2
+     - 178.1
+     - 181.5
 
-The skew across ``clk_core``, SRAM pins included, is 16.6 ps at SS and 18.0 ps at FF. The latest pins are
-flops of the ``gclk_mem`` region, whose mean is 268.1 ps at SS. The same report on run route-14 with the
-flow's own parasitics gives 273.6 ps and 180.9 ps of insertion, 2 to 3 ps under the sign-off's extraction,
-and 17.7 ps and 16.4 ps of skew.
+The skew across ``clk_core``, SRAM pins included, is 11.2 ps at SS and 14.3 ps at FF. The latest pins are
+flops of the ``gclk_mem`` region at both corners, and the region's mean is 265.7 ps at SS. The same report on
+run eco1-3 with the flow's own parasitics gives 271.6 ps and 176.8 ps of insertion, 0.3 ps over the
+sign-off's extraction at SS and 3.1 ps under it at FF, and 12.3 ps and 13.0 ps of skew.
 
 Interface timing
 ----------------
 
 The SDC's port delays are counted from the clock at a register near the mean arrival of the block's tree,
-not from the clock pin, so the block's insertion delay lies outside the budget. In the sign-off's timing of
-run route-14 (signoff-8) that register's clock arrives 249.5 ps (SS) and 163.9 ps (FF) after the ``clk_core``
-pin, and 264.8 ps and 168.8 ps after the ``pclk`` pin (the mean of early and late). In shift mode the
-``scan_clk`` register is at 275.5 ps and 176.3 ps. The top level must therefore clock the far end of each
-port with a latency close to the block's, or take the difference from the port latency table below.
+not from the clock pin, so the block's insertion delay lies outside the budget. The register is chosen
+afresh in the timing of each corner. In the sign-off's timing of run eco1-3 (eco1-s2) its clock arrives
+247.1 ps (SS) and 160.7 ps (FF) after the ``clk_core`` pin, and 262.3 ps and 167.9 ps after the ``pclk`` pin
+(the mean of early and late). In shift mode the ``scan_clk`` register is at 273.7 ps and 173.4 ps. The top
+level must therefore clock the far end of each port with a latency close to the block's, or take the
+difference from the port latency table below.
 Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 4 fF. Clock uncertainty is 30 ps for
 setup and 10 ps for hold, and derates are 5% (10% on the SRAMs).
 
-The slack columns are the worst over each interface's ports in the sign-off's timing of run route-14
-(signoff-8), setup at SS and hold at FF in functional mode. The sign-off lists the worst path of each
+The slack columns are the worst over each interface's ports in the sign-off's timing of run eco1-3
+(eco1-s2), setup at SS and hold at FF in functional mode. The sign-off lists the worst path of each
 endpoint, so an input's figure is the worst of the paths that it lists from that input.
 
 .. list-table::
@@ -206,83 +211,83 @@ endpoint, so an input's figure is the worst of the paths that it lists from that
      - ``clk_core``
      - 380, 0
      - -
-     - +131.9 (``in_valid``)
-     - +18.4 (``in_queue[2]``)
+     - +116.3 (``in_valid``)
+     - +17.2 (``in_queue[2]``)
    * - ``in_ready``
      - ``clk_core``
      - -
      - 380, 0
-     - +231.7
-     - +107.2
+     - +223.0
+     - +110.9
    * - Dequeue request (``deq_req_valid``, ``deq_req_queue``)
      - ``clk_core``
      - 420, 0
      - -
-     - +135.2 (``deq_req_valid``)
-     - +31.0 (``deq_req_queue[3]``)
+     - +100.9 (``deq_req_valid``)
+     - +23.4 (``deq_req_queue[1]``)
    * - ``deq_req_ready``
      - ``clk_core``
      - -
      - 420, 0
-     - +289.2
-     - +67.1
+     - +291.0
+     - +68.3
    * - Dequeue cell (``deq_cell_*``)
      - ``clk_core``
      - -
      - 380, 0
-     - +284.0 (``deq_cell_data[199]``)
-     - +53.2 (``deq_cell_data[11]``)
+     - +282.1 (``deq_cell_data[112]``)
+     - +54.3 (``deq_cell_data[206]``)
    * - HBM inputs (``hbm_wr_ready``, ``hbm_rd_req_ready``, ``hbm_rd_valid``, ``hbm_rd_data``,
        ``hbm_rd_tag``, ``hbm_rd_last``)
      - ``clk_core``
      - 470, 0
      - -
-     - +61.8 (``hbm_rd_valid``)
-     - +14.8 (``hbm_rd_data[100]``)
+     - +69.2 (``hbm_rd_valid``)
+     - +19.7 (``hbm_rd_data[130]``)
    * - HBM outputs (the other ``hbm_*``)
      - ``clk_core``
      - -
      - 470, 0
-     - +111.7 (``hbm_wr_data[133]``)
-     - +48.9 (``hbm_rd_req_addr[15]``)
+     - +108.3 (``hbm_wr_data[72]``)
+     - +49.1 (``hbm_rd_req_tag[0]``)
    * - APB inputs
      - ``pclk``
      - 4,000, 0
      - -
-     - +5,147.1 (``apb_psel``)
-     - +23.3 (``apb_paddr[3]``)
+     - +5,143.7 (``apb_psel``)
+     - +25.4 (``apb_paddr[11]``)
    * - APB outputs
      - ``pclk``
      - -
      - 4,000, 0
-     - +5,682.1 (``apb_prdata[29]``)
-     - +54.1 (``apb_prdata[22]``)
+     - +5,695.5 (``apb_prdata[18]``)
+     - +56.4 (``apb_prdata[22]``)
    * - ``scan_in``, ``scan_out`` in functional mode
      - ``clk_core``
      - 376.4, 0 (40% of the period)
      - 376.4, 0
-     - +96.0 (``scan_in[9]``)
-     - +11.8 (``scan_in[4]``)
+     - +97.1 (``scan_in[9]``)
+     - +18.1 (``scan_in[5]``)
    * - ``scan_in``, ``scan_out`` in shift mode
      - ``scan_clk``
      - 4,000, 0
      - 4,000, 0
-     - +5,583.5 (``scan_out[0]``)
-     - +10.7 (``scan_in[4]``)
+     - +5,605.3 (``scan_in[6]``)
+     - +17.2 (``scan_in[5]``)
    * - ``core_rst_n``, ``presetn``
      - none
      - 0, and a 941 ps bound to the first synchronizer stage
      - -
-     - +365.3 (``core_rst_n``)
+     - +348.7 (``core_rst_n``)
      - not timed
 
 The functional setup figure of the scan inputs is the path of ``scan_in[9]`` into the first flop of the APB
 chain, a ``pclk`` flop, which the 941 ps crossing bound times. The worst path from a scan input to a
-``clk_core`` flop has +178.7 ps (``scan_in[6]``).
+``clk_core`` flop has +173.3 ps (``scan_in[6]``).
 
 In shift mode every port has 40% of the 10 ns period each way, and every port has more than 5 ns of setup
-slack at SS, apart from the resets on their 941 ps bound (+337.6 ps). The worst hold in shift at FF is the
-10.7 ps of ``scan_in[4]`` in the table, and of the other ports ``hbm_rd_data[100]`` has the least, 13.7 ps.
+slack at SS, apart from the resets on their 941 ps bound (+320.4 ps). The worst hold in shift at FF is the
+15.6 ps of ``apb_paddr[11]``, and of the scan ports ``scan_in[5]`` has the least, 17.2 ps, as in the table.
 
 Port clock latency
 ------------------
@@ -315,10 +320,10 @@ What each reset does alone is specified in the Wasat-VOQ interface note, section
 Scan
 ----
 
-The block has 24 scan chains of 485 or 486 flops (11,661 scan flops, run route-14), stitched by location,
-from ``scan_in[n]`` to ``scan_out[n]``. The eight reset synchronizer flops and the ``apb_pready`` and
+The block has 24 scan chains of 489 or 490 flops (11,745 scan flops, the 84 spare flops included, in run
+route-15, whose chains the ECO keeps), stitched by location, from ``scan_in[n]`` to ``scan_out[n]``. The eight reset synchronizer flops and the ``apb_pready`` and
 ``apb_pslverr`` flops have an asynchronous set or clear and are on no chain. One chain (``scan_in[9]`` in
-run route-14) starts in the APB flops on the ``pclk`` tree and passes through a lockup latch
+run route-15) starts in the APB flops on the ``pclk`` tree and passes through a lockup latch
 (``scan_lockup_latch``) into ``clk_core`` flops, because nothing bounds the skew between the two trees.
 
 To shift, ``scan_mode`` and ``scan_en`` are both held high and ``scan_clk`` runs at 10 ns (100 MHz), the
@@ -416,7 +421,7 @@ spare in a later change:
 Power and IR drop
 -----------------
 
-The final sign-off run (signoff-8, on the routed design of route-14) gives 74.6 mW for the block, about 107 mA at 0.7 V, from the final netlist with
+The sign-off of the released layout (eco1-s2, on the routed design of eco1-3) gives 74.8 mW for the block, about 107 mA at 0.7 V, from the final netlist with
 extracted parasitics on the bench's workload run (``test=workload``) at 941 ps at the typical corner, with each SRAM
 counted at 3 mW on top of its Liberty power. The workload offers a beat and a request every cycle over five
 phases (queues in turn at offset 16, queues in turn with 1 to 32 bytes, one hot queue in spill mode, and
@@ -426,7 +431,7 @@ average one.
 The static drop is computed at that power with ideal supplies at the M7 pin shapes of each rail (12 for
 ``VDD`` and 13 for ``VSS``), and is limited to 3% of the supply per rail. That limit covers the whole path
 from the chip's supply to the cells, so the drop inside the block adds to the top level's own drop to the
-block's pins. The plan gives each level half of it, 1.5% (10.5 mV). The ir check of signoff-8 gives:
+block's pins. The plan gives each level half of it, 1.5% (10.5 mV). The ir check of eco1-s2 gives:
 
 .. list-table::
    :header-rows: 1
@@ -436,18 +441,20 @@ block's pins. The plan gives each level half of it, 1.5% (10.5 mV). The ir check
      - Worst drop (% of 0.7 V)
      - Limit
    * - ``VDD``
-     - 6.17
-     - 0.88
+     - 6.05
+     - 0.86
      - 3%
    * - ``VSS``
-     - 6.23
-     - 0.89
+     - 5.84
+     - 0.83
      - 3%
 
 Views
 -----
 
-``make handoff`` builds every view into ``build/wasat_voq/handoff``, with a list of their checksums.
+``make handoff`` builds every view of the released ECO level from its signed-off routed database into
+``build/eco1/handoff``, with a list of their checksums. ``make handoff-base`` builds the base's views into
+``build/wasat_voq/handoff`` in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -479,5 +486,5 @@ scan ports' arcs against ``scan_clk``.
 ``make handoff`` refuses a routed database whose stage stamps do not match the checkout, or that no passing
 sign-off read. The three SPEF files are equal, since the kit has one RC set. Before it writes the checksums,
 it times a wrapper of each model with the SDC views at SS and FF and compares every interface's worst slack
-with the sign-off's, within 10 ps (``make handoff-check-selftest`` shows the comparison failing on a model with
+with the sign-off's, within 10 ps (``make handoff-selftest`` shows the comparison failing on a model with
 one arc taken out).
