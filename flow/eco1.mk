@@ -138,7 +138,7 @@ early-eco1: $(ECO1_BUILD)/synth.v
 
 signoff-eco1: $(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.v $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/synth.v
 	@status=0; \
-	(cd $(PROJECT_ROOT) && signoff run $(ECO1_SIGNOFF_CONFIG)) || status=1; \
+	(cd $(PROJECT_ROOT) && signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS)) || status=1; \
 	for check in $(ECO1_OWN_CHECKS); do \
 		echo "=== $$check (ECO)"; $(MAKE) --no-print-directory $$check $(ECO1_CHECK_VARIABLES) \
 			|| { echo "=== $$check (ECO): FAIL"; status=1; }; \
