@@ -7,7 +7,8 @@ SRAMs add 12,449 um2. A dash is a figure that the stage does not produce yet.
 
 The layout tools run at ``NUM_CORES`` threads, 4 by default. Routes route-11 to route-14, the flow of
 signoff-7 and handoff-2 ran at 8, and repeat-1, handoff-1r and the release runs signoff-9 and handoff-3 at the
-default 4. The thread counts of the runs before route-11 and of handoff-1 were not recorded. Repeat-1 rebuilt
+default 4. Route-15 ran at 8, and the ECO's runs and the release 1.2 runs signoff-11, eco1-s3, handoff-4
+and eco1-r1 at 4. The thread counts of the runs before route-11 and of handoff-1 were not recorded. Repeat-1 rebuilt
 signoff-7's layout at 4 threads byte for byte, so the layout does not depend on the count. The sign-off
 command chooses its own parallelism.
 
@@ -343,6 +344,24 @@ Young-flag change and release 1.1 (RTL d344615, outline held at release 1.0's):
      - -
      - -
      - 12,258
+   * - handoff-eco-1, record-3, eqtry to eqtry4, eqdiag, eqdiag2, eqbase, netlist-probe-1
+     - eco1-3 with eco1-s2's sign-off, and route-15
+     - views of the ECO; base figures recorded; ECO proof without a verdict six times, base's routed proof
+       EQUIVALENT; four-state netlist run of test=hbm_base
+     - +35.7 (record-3)
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 12,258
+   * - signoff-11, eco1-s3, handoff-4, eco1-r1
+     - clean clone of release 1.2 (cd5789b) at 4 threads; route-15 and eco1-3 rebuilt byte for byte
+     - ``make signoff`` (base at the release bars SIGNOFF PASS, ECO at the working bars SIGNOFF PASS, ECO proof
+       without a verdict), ``make handoff`` (checksums equal to handoff-eco-1), ECO ``--release`` (SIGNOFF PASS)
+     - +34.9 (ECO), +35.7 (base)
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 12,258
 
 The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and of mut-5 also `Mutants`_.
 
@@ -352,6 +371,6 @@ The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and 
 
 .. _First full pass: first_pass.rst
 
-The record of route-15 to eco1-s2 is `Spare cells and the first ECO`_.
+The record of route-15 to eco1-r1 is `Spare cells and the first ECO`_.
 
 .. _Spare cells and the first ECO: spares_eco.rst

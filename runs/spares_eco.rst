@@ -46,7 +46,7 @@ and the own checks passed. Against signoff-9 (release 1.1):
      - 273.6, 17.7 ps
      - see the excerpt
    * - Scan chains
-     - 24 of 489 to 490 flops
+     - 24 of 485 to 486 flops (11,661)
      - 24 of 489 to 490 flops (84 spare flops among 11,745)
 
 The sign-off's equivalence and RTL checks passed with the spares present, and the project's own proof of
@@ -122,3 +122,107 @@ hints was stopped then as well. eco1-s2 ran alone with ``--record`` (3,453 s): S
 timed endpoints 52,313. The mutant draw on the patched RTL caught 29 of 30 and 18 of 20, and the main bench
 alone 26 of 30; its survivors are release 1.1's (27, 104, 106), and no drawn mutant fell on the guard. The
 ECO's own checks (targets, clock report at SS and FF, scan shift through 24 chains, four-state) passed.
+
+Towards the release (handoff-eco-1, record-3, eqtry to eqdiag2, eqbase, netlist-probe-1)
+------------------------------------------------------------------------------------------
+
+``make handoff`` now builds the views from the ECO's routed database and checks the ECO's own stamps besides
+the base's stages, and ``make handoff-base`` builds the base's. The trial on eco1-3 with eco1-s2's sign-off
+(handoff-eco-1, 71 s) built every view, and the model check agreed with the sign-off's port slacks in both
+modes. The LEF is byte for byte release 1.1's (75203d26b820a214), so the outline, pins and supply pins did
+not move. ``make port-latency-eco1`` rebuilt the latency table of the integration notes from eco1-3 with
+eco1-s2's parasitics, and the notes now give eco1-3's and eco1-s2's figures throughout.
+
+record-3 (``--only bench,size,placement,routing,slack,power --record`` on route-15) renewed the base's rows
+of runs/signoff.csv, which still held release 1.1's. Its figures equal signoff-10's (setup +35.7 ps, hold
++5.3 ps, cell area 12,258 um2, power 74.8 mW).
+
+The project's own proof of the ECO's routed netlist was tried four more times with the base's settings, each
+for 8 to 12 minutes at 4 threads, and twice more with one setting relaxed, to learn what stops it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Hints
+     - Result
+   * - eqtry
+     - guard flop renamed to the register's synthesis name
+     - base synthesis
+     - no answer, the APB bridge's read data left unrelated
+   * - eqtry2
+     - renamed
+     - patched synthesis
+     - no answer, the same 15 read-data bits
+   * - eqtry3
+     - renamed
+     - both syntheses
+     - no answer
+   * - eqtry4
+     - renamed
+     - patched synthesis and the base's kept proof
+     - no answer
+   * - eqdiag
+     - renamed, mode ``reset`` in place of ``twoway`` (a diagnosis, weaker)
+     - patched synthesis
+     - no answer after 21 minutes; the checker's note suggests unset registers chosen after the reset
+   * - eqdiag2
+     - renamed, unset registers chosen after the reset (a diagnosis, weaker)
+     - patched synthesis
+     - no answer
+   * - eqbase
+     - base's routed netlist of route-15, no ECO
+     - base synthesis
+     - EQUIVALENT in 27 s
+
+The rename made the checker pair the guard register, which it had listed as without partner before, so
+``make equivalence-eco1`` keeps it (on a copy of the netlist, checked to differ in that one line). The
+points that stay open are bits of ``apb_prdata``'s data inputs. We have not found why. The patch does not
+change the read path, and the sign-off's RTL check proves all 11,731 next-state functions of the same
+netlist equal to the patched RTL. Since the base's routed netlist proves in 27 s, the routed netlist
+itself is not what stops the checker. The proof stays open, and ``make signoff`` fails on it.
+
+netlist-probe-1 ran the patched bench's ``test=hbm_base`` on the ECO's routed netlist in the simulator, in
+four states with the kit's cell models and no timing. Every guard case gave the expected outcome (refused
+while held, accepted after the last read, both allocation and last-read sweeps as the interface note gives
+them, and the reset cases). The run still ended with two errors, ``ready high at edge 2 of core reset``,
+which the base's netlist also gives in ``test=resets`` and the RTL does not. In that run the core reset
+falls in the same 10 ps step as a ``clk_core`` edge (2,490.53 ns), although the bench's edge clearance
+should keep it 50 ps away, and the netlist's reset path then takes effect one edge after the port
+monitor's count. The sign-off's gate-level runs (two-state, four starts each) pass every bench run on the
+ECO's final netlist, ``test=hbm_base`` included (eco1-s2, gatesim). The clearance failure is not explained
+and is listed open.
+
+Release 1.2 on a clean clone (signoff-11, eco1-s3, handoff-4, eco1-r1)
+----------------------------------------------------------------------
+
+We cloned commit cd5789b into a fresh folder beside the locked limits, with an empty build folder, and ran
+``make signoff`` and then ``make handoff`` with no options (4 threads). The base's flow rebuilt route-15 and
+the ECO rebuilt eco1-3 byte for byte (DEF, netlist and GDS of both levels), with the same three route
+attempts of the ECO's retry loop.
+
+- signoff-11, the base at the release bars: SIGNOFF PASS, 29 passed and 5 not applicable, 3,542 s. The
+  main bench alone caught 26 of 30 mutants (bar 26) and 18 of 20 in control logic (bar 14), and the record
+  check passed against record-3. The own checks passed (runs/excerpts/signoff-11.txt,
+  own-checks-signoff-11.txt).
+- eco1-s3, the ECO level: the ECO's call in ``flow/eco1.mk`` did not take ``SIGNOFF_OPTIONS``, so the
+  level was judged at the working bars. SIGNOFF PASS, 30 passed, frozen 7 of 7 with no cell added, removed,
+  resized or moved and 146 nets rerouted, setup +34.9 ps, hold +5.3 ps, power 74.8 mW, mutants 29 of 30 and
+  18 of 20 with both benches. Its own checks passed (targets, clock report at SS and FF, scan shift,
+  four-state), and its equivalence proof ended without a verdict, as in eqtry2, so ``make signoff`` ended
+  with an error after 133 minutes (runs/excerpts/eco1-s3.txt, own-checks-eco1-s3.txt).
+- handoff-4: every view in 115 s, the model check passing in both modes, and all nineteen checksums equal to
+  handoff-eco-1's (runs/excerpts/handoff-4.txt).
+- eco1-r1, the ECO level at the release bars by hand on the same clone
+  (``signoff run signoff/wasat_voq_eco1.toml --release --out build/signoff/eco1-release``): SIGNOFF PASS, 30 passed and 4 not
+  applicable, 3,279 s. The main bench alone caught 26 of 30 mutants and 18 of 20 in control logic, with the
+  survivors of release 1.1, the frozen check passed 7 of 7, and the record check passed against eco1-s2's
+  figures (runs/excerpts/eco1-r1.txt).
+
+Commit 7a14e7c passes the option to the ECO's call. It also changes an input of the ECO's stamp, so the
+ECO is redone once at that commit, and the change was not run again on a clean clone.
+
+A dry run of make (``make -n signoff-eco1``) in the working checkout ran the ECO's sign-off for real,
+because make runs a recipe that calls make even under ``-n``. It was stopped after 37 minutes, before the
+release run on the clone started, and nothing of it was used.
