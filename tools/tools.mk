@@ -39,14 +39,16 @@ endef
 # because the scan lockup latch has no partner in the RTL.
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
 
-# $(call run_equivalence,FOLDER,NETLIST,RTL_FILES,STAGES) proves a netlist without scan outputs equal to the
-# RTL, with the synthesis stages in STAGES as hints.
+# $(call run_equivalence,FOLDER,NETLIST,RTL_FILES,STAGES[,EDIT]) proves a netlist without scan outputs equal to
+# the RTL, with the synthesis stages in STAGES as hints. EDIT, if given, is a command that takes the written
+# reference and the file to write in its place.
 define run_equivalence
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(SYNTHESIS_EXE) ref --top $(DESIGN) --remove-port scan_out $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 		-o $(1)/in/reference.v --findings $(1)/in/reference.found $(3) \
 		> $(1)/reference.log 2>&1 || (tail -20 $(1)/reference.log; exit 1)
+	$(if $(5),$(5) $(1)/in/reference.v $(1)/in/reference.v)
 	cp $(2) $(1)/in/placed.v
 	cp -r $(4) $(1)/in/stages
 	printf '%s\n' \
@@ -66,6 +68,32 @@ define run_equivalence
 		"reset: {core_rst_n: 0, presetn: 0}" \
 		"reset_cycles: 8" \
 		"hints: ['in/stages']" \
+		"threads: $(NUM_CORES)" \
+		"budget_wall_s: 3600" \
+		"report_json: report.json" \
+		> $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE_EXE) --config job.yaml > check.log 2>&1; status=$$?; \
+		tail -5 check.log; exit $$status
+endef
+
+# $(call run_equivalence_gates,FOLDER,GOLDEN,CANDIDATE) proves one netlist equal to another register by register,
+# with registers paired by name and scan_en held low. Registers of the candidate that nothing reads, such as
+# spare flops, need no partner.
+define run_equivalence_gates
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/candidate.v
+	printf '%s\n' \
+		"input_paths: ['in/golden.v', 'in/candidate.v']" \
+		"verilog_design1_top: $(DESIGN)" \
+		"verilog_design2_top: $(DESIGN)" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+		"registers: paired" \
+		"mode: strict" \
+		"clock: [clk_core, pclk, scan_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
 		"threads: $(NUM_CORES)" \
 		"budget_wall_s: 3600" \
 		"report_json: report.json" \
