@@ -93,8 +93,9 @@ $(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.v &: $(ECO1_
 	cp $(ECO1_RESULTS)/6_final.v $(ECO1_BUILD)/final.v
 
 # EQUIVALENCE OF THE ECO NETLIST
-# The routed netlist without its scan outputs against the patched RTL, with the settings of the base's proof.
-# The base's synthesis stages serve as hints, since all but the change is the base's netlist.
+# Proved in two steps, as ECO flows do: the routed netlist against the synthesis of the patched RTL, register
+# by register with registers paired by name, then that synthesis against the patched RTL with the settings of
+# the base's proof. The routed netlist is also proved against the patched RTL directly, as the base's is.
 $(ECO1_BUILD)/final_check_functional.v: $(ECO1_BUILD)/final.def
 	PLACED_DB=$(ECO1_RESULTS)/6_final.odb OUT=$(ECO1_BUILD)/final_check $(LAYOUT) $(PROJECT_ROOT)/flow/write_placed.tcl \
 		> $(ECO1_BUILD)/logs/write_check.log 2>&1 || (tail -20 $(ECO1_BUILD)/logs/write_check.log; exit 1)
@@ -112,9 +113,60 @@ $(ECO1_BUILD)/final_check_named.v: $(ECO1_BUILD)/final_check_functional.v
 		|| { echo "No register named u_apb_regs.base_open in $@.new"; exit 1; }; \
 	mv $@.new $@; echo "Equivalence: $$flop named u_apb_regs.base_open in $@"
 
-.PHONY: equivalence-eco1
-equivalence-eco1: $(ECO1_BUILD)/final_check_named.v $(ECO1_JSON)
-	$(call run_equivalence,$(realpath $(ECO1_BUILD))/equivalence,$<,$(ECO1_RTL),$(ECO1_BUILD)/synth_stages)
+# Spare flops and the lockup latch sit on the scan chains, so scan data pins rest on registers that have no
+# partner, and the checker then ends without a verdict (runs/eco_equivalence.rst). The proof copies join every
+# scan data pin to one new input, scan_free, which the other design gets too. No register's scan data is then
+# compared, and a scan flop whose scan enable is not held low would differ.
+ECO1_PROOF = $(ECO1_BUILD)/proof
+$(ECO1_PROOF)/synth_functional.v: $(ECO1_BUILD)/synth.v $(PROJECT_ROOT)/flow/proof_copy.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(PROJECT_ROOT)/flow/proof_copy.py functional $< $@
+
+$(ECO1_PROOF)/synth_gates.v: $(ECO1_PROOF)/synth_functional.v
+	$(PYTHON) $(PROJECT_ROOT)/flow/proof_copy.py scan-free $< $@
+
+$(ECO1_PROOF)/routed_gates.v: $(ECO1_BUILD)/final_check_named.v $(PROJECT_ROOT)/flow/proof_copy.py
+	@mkdir -p $(@D)
+	$(PYTHON) $(PROJECT_ROOT)/flow/proof_copy.py scan-free $< $@
+
+.PHONY: equivalence-eco1 equivalence-eco1-gates equivalence-eco1-synthesis equivalence-eco1-direct \
+	equivalence-eco1-selftest
+equivalence-eco1:
+	@status=0; \
+	$(MAKE) --no-print-directory equivalence-eco1-gates || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco1-synthesis || status=1; \
+	$(MAKE) --no-print-directory equivalence-eco1-direct || status=1; \
+	exit $$status
+
+equivalence-eco1-gates: $(ECO1_PROOF)/synth_gates.v $(ECO1_PROOF)/routed_gates.v
+	@echo "Equivalence: the ECO's routed netlist against the synthesis of the patched RTL"
+	$(call run_equivalence_gates,$(realpath $(ECO1_BUILD))/equivalence_gates,$(ECO1_PROOF)/synth_gates.v,$(ECO1_PROOF)/routed_gates.v)
+
+equivalence-eco1-synthesis: $(ECO1_PROOF)/synth_functional.v $(ECO1_JSON)
+	@echo "Equivalence: the synthesis of the patched RTL against the patched RTL"
+	$(call run_equivalence,$(realpath $(ECO1_BUILD))/equivalence_synthesis,$<,$(ECO1_RTL),$(ECO1_BUILD)/synth_stages)
+
+equivalence-eco1-direct: $(ECO1_PROOF)/routed_gates.v $(ECO1_JSON)
+	@echo "Equivalence: the ECO's routed netlist against the patched RTL"
+	$(call run_equivalence,$(realpath $(ECO1_BUILD))/equivalence,$<,$(ECO1_RTL),$(ECO1_BUILD)/synth_stages,\
+		$(PYTHON) $(PROJECT_ROOT)/flow/proof_copy.py scan-free)
+
+# One AND gate of the routed copy made an OR gate must fail the first step.
+$(ECO1_PROOF)/routed_broken.v: $(ECO1_PROOF)/routed_gates.v
+	awk '!done && /^ *AND2x2_ASAP7_75t_[RL] _[0-9]+_ \(/ { sub(/AND2x2/, "OR2x2"); done = 1 } { print } END { exit !done }' \
+		$< > $@ || { echo "No AND2x2 gate to break"; rm -f $@; exit 1; }
+
+.PHONY: equivalence-eco1-broken
+equivalence-eco1-broken: $(ECO1_PROOF)/synth_gates.v $(ECO1_PROOF)/routed_broken.v
+	$(call run_equivalence_gates,$(realpath $(ECO1_BUILD))/equivalence_broken,$(ECO1_PROOF)/synth_gates.v,$(ECO1_PROOF)/routed_broken.v)
+
+equivalence-eco1-selftest: $(ECO1_PROOF)/synth_gates.v $(ECO1_PROOF)/routed_broken.v
+	@if $(MAKE) --no-print-directory equivalence-eco1-broken > $(ECO1_PROOF)/broken.log 2>&1; then \
+		echo "The gate-to-gate proof passed a netlist with an OR gate for an AND gate"; exit 1; fi
+	@grep -q "Verdict: NOT-EQUIVALENT" $(ECO1_BUILD)/equivalence_broken/check.log \
+		|| { echo "The gate-to-gate proof failed the broken netlist without finding a difference"; \
+			tail -5 $(ECO1_PROOF)/broken.log; exit 1; }
+	@echo "The gate-to-gate proof failed the broken netlist: $$(grep -o 'suspect: [^,]*' $(ECO1_BUILD)/equivalence_broken/check.log | head -1)"
 
 # SIGN-OFF OF THE LEVEL
 ECO1_SIGNOFF_CONFIG = signoff/wasat_voq_eco1.toml
