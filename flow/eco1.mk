@@ -92,6 +92,21 @@ $(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.v &: $(ECO1_
 	$(PYTHON) $(PROJECT_ROOT)/flow/gds_dates.py $(ECO1_RESULTS)/6_final.gds $(ECO1_BUILD)/final.gds
 	cp $(ECO1_RESULTS)/6_final.v $(ECO1_BUILD)/final.v
 
+# CONGESTION MAP
+# The ECO's route step writes no congestion report, so the level's map draws the base's last global route
+# (route log and clock tree database of the base) on the ECO's DEF. The step stops if the ECO's route log
+# mentions congestion, because the map must then come from the ECO's own report.
+.PHONY: congestion-map-eco1
+congestion-map-eco1: $(ECO1_BUILD)/final.def
+	@test -s $(ECO1_WORK)/route.log || { echo "No ECO route log in $(ECO1_WORK)"; exit 1; }
+	@if grep -qi congestion $(ECO1_WORK)/route.log; then \
+		echo "$(ECO1_WORK)/route.log reports congestion of the ECO's own route: draw the map from that"; exit 1; fi
+	$(PYTHON) $(PROJECT_ROOT)/flow/congestion_map.py $< $(BUILD)/logs/route.log $(RESULTS)/4_cts.odb \
+		$(ECO1_BUILD)/congestion.png
+	convert $(ECO1_BUILD)/congestion.png -colors 128 -define png:exclude-chunks=date,time \
+		-set comment "Made by flow/congestion_map.py (make congestion-map-eco1)" PNG8:$(ECO1_BUILD)/congestion_small.png
+	@ls -l $(ECO1_BUILD)/congestion.png $(ECO1_BUILD)/congestion_small.png
+
 # EQUIVALENCE OF THE ECO NETLIST
 # The routed netlist without its scan outputs against the patched RTL, with the settings of the base's proof.
 # The base's synthesis stages serve as hints, since all but the change is the base's netlist.

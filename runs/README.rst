@@ -325,7 +325,7 @@ Young-flag change and release 1.1 (RTL d344615, outline held at release 1.0's):
      - GDS, ``make signoff`` of the base (SIGNOFF PASS)
      - +35.7
      - +5.3 (FF)
-     - 0
+     - 0 (4 edges one track over adjusted capacity)
      - 0
      - 12,258
    * - eco1-1, eco1-2, eco1-3
@@ -362,6 +362,14 @@ Young-flag change and release 1.1 (RTL d344615, outline held at release 1.0's):
      - 0
      - 0
      - 12,258
+   * - map-eco1
+     - route-15's last global route drawn on eco1-3's DEF
+     - congestion map (``make congestion-map-eco1``)
+     - -
+     - -
+     - 4 edges one track over the adjusted capacity, none short of tracks
+     - -
+     - -
 
 The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and of mut-5 also `Mutants`_.
 
@@ -371,6 +379,6 @@ The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and 
 
 .. _First full pass: first_pass.rst
 
-The record of route-15 to eco1-r1 is `Spare cells and the first ECO`_.
+The record of route-15 to map-eco1 is `Spare cells and the first ECO`_.
 
 .. _Spare cells and the first ECO: spares_eco.rst

@@ -226,3 +226,73 @@ ECO is redone once at that commit, and the change was not run again on a clean c
 A dry run of make (``make -n signoff-eco1``) in the working checkout ran the ECO's sign-off for real,
 because make runs a recipe that calls make even under ``-n``. It was stopped after 37 minutes, before the
 release run on the clone started, and nothing of it was used.
+
+Congestion map of the released layout (map-eco1)
+------------------------------------------------
+
+The congestion map in ``doc/images`` was still route-14's. The released layout is eco1-3, which is
+route-15's global and detailed route with 149 nets routed again by the ECO. The ECO's route step calls the
+global router without a report file, and none of its three route logs mentions congestion, so the ECO has
+no congestion report of its own. ``make congestion-map-eco1`` therefore draws route-15's last report,
+written by the incremental global route after the repair of timing and power, on eco1-3's DEF. It stops
+if the ECO's route log ever names congestion, since that report would then be the one to draw. The ECO
+moves no cell, so the die and SRAMs that the map takes from the DEF are the base's.
+
+The report lists four gcell edges over capacity and none at it, each one track over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gcell edge (um)
+     - Direction
+     - Capacity
+     - Usage
+   * - (81.51, 124.26) to (82.08, 124.83)
+     - vertical
+     - 14
+     - 15
+   * - (78.09, 129.39) to (78.66, 129.96)
+     - vertical
+     - 28
+     - 29
+   * - (78.09, 131.10) to (78.66, 131.67)
+     - vertical
+     - 28
+     - 29
+   * - (186.96, 130.53) to (187.53, 131.10)
+     - vertical
+     - 12
+     - 13
+
+Three of them lie at the west edge of the tail bank column, where banks 2 and 3 meet and route-13 left its
+shorts, and the two at x 78 um draw as one patch. The fourth is at the east edge of the head bank column,
+where banks 0 and 1 meet. The capacity in the report is the adjusted one, with the reserves of
+``flow/fastroute.tcl`` taken off, and the router found no edge short of free tracks (its lines are in
+tools/excerpts/route-15-global-route.txt). The detailed route closed with 0 violations, and the sign-off's
+routing check passed on both levels. The table of targets gave this as no global route overflow, which
+is true of the free tracks and not of the adjusted capacity. It now gives the four edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-14 (release 1.1)
+     - map-eco1 (release 1.2)
+   * - Last global route drawn
+     - route-14's
+     - route-15's, on eco1-3's DEF
+   * - Gcell edges over capacity
+     - 0
+     - 4
+   * - Gcell edges at capacity
+     - 2
+     - 0
+
+The map was made from the working build's files by the new target, in a checkout whose build folder held
+links to them, with make told to take eco1-3's DEF as it stands (``-o``), so no flow step ran. The check
+on the ECO's route log failed, as it must, on a copy with a final congestion report line added (``route.log
+reports congestion of the ECO's own route``) and on a folder without a route log. The PNG has 128 colours
+at most, as the layout picture, and names its generator in a comment. Two rebuilds gave the same bytes.
+
+What the map does not show: the ECO's own global route of its 149 nets, for which the router wrote no
+report. Their detailed route is covered by the sign-off's routing check alone.
