@@ -370,6 +370,14 @@ Young-flag change and release 1.1 (RTL d344615, outline held at release 1.0's):
      - 4 edges one track over the adjusted capacity, none short of tracks
      - -
      - -
+   * - release 1.1, release 1.2
+     - commits 61560ee and cd5789b
+     - released layouts: route-14 (signoff-9, release-2), then eco1-3 on route-15 (signoff-11, eco1-r1)
+     - +40.2, then +34.9
+     - +4.3, then +5.3 (FF)
+     - 0 (2 edges at capacity), then 0 (4 edges one track over adjusted capacity)
+     - 0
+     - 12,102, then 12,258
 
 The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and of mut-5 also `Mutants`_.
 
@@ -382,3 +390,7 @@ The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and 
 The record of route-15 to map-eco1 is `Spare cells and the first ECO`_.
 
 .. _Spare cells and the first ECO: spares_eco.rst
+
+The closed and open items, release notes and clean-clone runs of each release are in `Releases`_.
+
+.. _Releases: releases.rst

@@ -1,0 +1,198 @@
+Releases
+========
+
+We name a release by its commit, and nothing depends on a tag. A release is judged at the release bars,
+where nothing may be open and the mutant check counts the main bench alone, on a clean clone of its commit
+with an empty build folder, and its hand-off views are built on that clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Released layout
+     - Sign-off at the release bars
+     - Hand-off views
+   * - 1.0
+     - e43ae80
+     - route-12
+     - not signed off as a release: release-1, on the clone of signoff-7, failed the mutant check alone
+       (main bench 25 of 30)
+     - handoff-1
+   * - 1.1
+     - 61560ee
+     - route-14
+     - signoff-9 and release-2, SIGNOFF PASS
+     - handoff-2, handoff-3
+   * - 1.2
+     - cd5789b
+     - ECO level eco1: eco1-3 on the base route-15
+     - signoff-11 (base) and eco1-r1 (ECO), SIGNOFF PASS
+     - handoff-4
+
+Release 1.2
+-----------
+
+Release 1.2 adds 42 clusters of spare cells to the base layout and makes the ``HBM_BASE`` write guard on
+them as a metal-only ECO, the level ``wasat_voq_eco1``. The plan (section Spare cells) derives the spares,
+and the interface note (section HBM base writes) specifies the guard. The released layout is the ECO
+level's. Commits after cd5789b change documents and run records, and two build files: 7a14e7c passes the
+release option to the ECO's sign-off, and a later commit adds the make target of the ECO level's
+congestion map. The runs are recorded in `Spare cells and the first ECO <spares_eco.rst>`_.
+
+Reproduction on a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We cloned cd5789b with an empty build folder and ran ``make signoff`` with no options (4 threads). It
+rebuilt the base byte for byte equal to route-15 and the ECO equal to eco1-3, and judged both levels:
+
+- The base gives SIGNOFF PASS at the release bars (``signoff run ... --release``, run signoff-11), with 29
+  checks passed and 5 not applicable.
+- The ECO level's call in that commit missed the release option, so ``make signoff`` judged it at the
+  working bars only: SIGNOFF PASS (run eco1-s3), 30 passed with the frozen check among them and 4 not
+  applicable.
+- The ECO level's release run was then made by hand on the same clone (run eco1-r1): SIGNOFF PASS at the
+  release bars, 30 passed and 4 not applicable, in 3,279 s. Commit 7a14e7c passes the option to the ECO's
+  call as well, and was not run again on a clean clone.
+- The own checks pass at both levels, apart from the project's own equivalence proof of the ECO's netlist,
+  which ends without a verdict. ``make signoff`` therefore exits with an error, after 133 minutes in all.
+
+``make handoff`` on the same clone (run handoff-4) built every view from the ECO's signed-off database,
+and every checksum equals that of the trial build (handoff-eco-1). The figures of the release are the ECO
+level's (runs eco1-s3 and eco1-r1), with the base's (run signoff-11) where they differ.
+
+Closed
+~~~~~~
+
+- Spare cells in the base (``flow/spares.tcl``): 42 clusters, counted by kind and region in the floorplan
+  check, which fails on a missing cluster (``make check-floorplan-selftest``). The base was laid out again
+  from the same synthesis on the same outline and trunk plan (route-15). The sign-off's equivalence and RTL
+  checks, and the project's own proof of the placed netlist (EQUIVALENT), show that the spares change no
+  function. The same proof job on the base's routed netlist (run eqbase) gives EQUIVALENT too.
+- The guard as a change of the specification, reviewed like the plan: eight findings, G1 to G8, in the
+  design review. The RTL, reference model and bench changes are one patch, ``eco/hbm_base_guard.patch``,
+  which ``make eco1-sources`` applies to a copy. The new bench run ``test=hbm_base`` passes on the patched
+  RTL and fails on the base RTL (four of its cases), and the sign-off's gate-level runs pass it on the ECO's
+  routed netlist from four start states.
+- The ECO (``make eco1``): 45 spare gates and one spare flop, no other cell. The frozen check passes (ports,
+  placement, base layers, pins, pin order, outline, clock tree), with no cell added, removed, moved or
+  resized.
+- Both levels pass the sign-off at the release bars on a clean clone of the release commit (signoff-11,
+  eco1-r1), and the clone rebuilt route-15 and eco1-3 byte for byte. From 7a14e7c ``make signoff`` runs
+  both levels at those bars.
+- ``make handoff`` builds the views from the ECO's signed-off database (handoff-4 on the clone, checksums
+  equal to handoff-eco-1). The integration notes, the port latency table and runs/signoff.csv give the
+  released layout's figures.
+- ``patience`` is 1 at both levels, the value that a whole run needs, with the reason in the configuration.
+
+Open
+~~~~
+
+- The project's own equivalence proof of the ECO's routed netlist (``make equivalence-eco1``) ends without
+  a verdict, so ``make signoff`` exits with an error although both sign-offs pass. The proof pairs the
+  guard's spare flop by its register name on a copy of the netlist, and still leaves 15 bits of the APB
+  bridge's read data unrelated, with either synthesis or both as hints (six attempts). The same job proves
+  the base's routed netlist in 27 s. The sign-off's own RTL check proves every next-state function of the
+  ECO netlist equal to the patched RTL.
+- A four-state netlist simulation of the main bench (no timing) reports ``ready high at edge 2 of core
+  reset`` on both levels' netlists, in ``test=resets`` and ``test=hbm_base``, and not on the RTL. In that
+  run the core reset falls within 10 ps of a ``clk_core`` edge, although the bench's edge clearance should
+  keep it 50 ps away. The guard's cases themselves pass there. The cause in the bench is not found.
+- The ECO's route touched 12 nets beyond those of the change, so "only the touched nets" holds with that
+  exception. Every signal layer M1 to M7 carries some of the new wiring.
+- The ECO's own global route wrote no congestion report, so the congestion map of the released layout
+  (run map-eco1) is route-15's last global route drawn on the ECO's DEF. It shows four gcell edges one
+  track over the router's adjusted capacity, none short of free tracks.
+- From release 1.1: the mutant proofs, and the design over the planned 50,000 cells (below).
+
+Process slips
+~~~~~~~~~~~~~
+
+- eco1-s1 was killed when memory ran out, because partial runs and an equivalence proof ran beside it.
+  eco1-s2 repeated it alone and passed.
+- The release commit's ``make signoff`` did not pass the release option to the ECO's sign-off. The
+  by-hand run eco1-r1 and commit 7a14e7c make up for it.
+- A dry run of make (``make -n signoff-eco1``) still ran the ECO's sign-off in the working checkout,
+  because make runs recipes that call make. It was stopped after 37 minutes and nothing of it was used.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 61560ee. It replaces release 1.0 (commit e43ae80), which was not signed off as a
+release. At the release bars the main bench alone catches 26 of the 30 mutants drawn over all modules (bar
+26) and 18 of 20 in control logic (bar 14). Release 1.0 missed that bar at 25. The bar is met here because
+the RTL change for T2 moved the draw by one place, so that one of release 1.0's survivors is no longer
+drawn, and not because a test improved (`Mutants on the trial netlist <mutants.rst>`_). The records of
+signoff-9, handoff-3 and release-2 are in `Young-flag change and release 1.1 <young_flag.rst>`_ and in
+runs/excerpts/.
+
+Release 1.1's hand-off views were built from its signed-off routed design into ``build/wasat_voq/handoff``
+(integration notes, section Views). ``make handoff-base`` builds the base's views now. They are the merged
+GDS, the LEF abstract, a Liberty timing model of each mode at SS, TT and FF, the SDC of each mode and
+corner, the netlist with and without supply pins, the SPEF of each corner and a checksum list. None of them
+is committed. Every view, the SPEF included, is written so that a rebuild gives the same bytes. The views
+were built twice from the release's layout, on the working build at 8 threads (run handoff-2) and on the
+clean clone of signoff-9 at 4 threads (run handoff-3), and all nineteen checksums agree. The model check
+agrees with the sign-off's port slacks within 3.8 ps at every interface at SS and FF in both modes
+(runs/excerpts/handoff-signoff-9.txt).
+
+Closed
+~~~~~~
+
+- The specification (plan), the interface note, the integration notes (then at route-14) and the design
+  review's table.
+- Review item T2. The pipeline model, given the drain's two-entry request channel as the RTL has it, gave
+  a 15-cycle counterexample in which a second drain request of one queue and bank skipped the young entry
+  that held its cell. Its replay at the ports (``murphi_young_second``) delivered a cell twice on the RTL of
+  release 1.0. Commit d344615 keeps a young bit for each request of the channel, and the case now passes.
+- Both protocol models pass under ``make model`` (message model 1,341,486 states in 39 s, pipeline model
+  444,799 states in 246 s at 4 threads), and each of eight seeded faults gives a counterexample.
+- All eleven bench runs pass in the sign-off's bench check, including the replay of the protocol-model
+  counterexamples and the directed cases of the tail age rule, whose three faulted copies the bench catches
+  (``make bench-age-selftest``). A second bench watches the regional clock gates (testbench note, section
+  Clock-gating testbench).
+- Coverage of the RTL is 99.2% of lines and 99.2% of branches by the main bench alone, and CI runs that
+  check.
+- The outline is the one handed off with release 1.0: core 261.95 x 174.69 um, die 268.43 x 179.01 um. The
+  floorplan holds it and prints the core that the netlist would derive (261.85 um wide for this netlist).
+  The target check holds utilization to 53.5% to 54.5% and fails on a core 1.4% larger each way
+  (``make check-targets-selftest``).
+- The placed netlist is proved equal to the RTL with no undefined value or power-up state let off (mode
+  twoway from both resets, x of the RTL free, unset registers fixed). Registers are compared free rather
+  than paired, because the scan lockup latch has no partner in the RTL, and ``scan_en`` is held low
+  (Tools note, section Notes).
+- 24 scan chains of 485 or 486 flops, stitched by location. The scan shift simulation of the routed
+  netlist passes and fails on a cut chain.
+- Clock trunk, SRAM branches and leaf trees: every clock report target passes at SS and FF. The full
+  reports of the release's database are in runs/excerpts/.
+- The four-state simulation, the target checks, the clock report, the placement check and the floorplan
+  check pass, and each fails on its broken input (``make four-state-selftest``, ``check-targets-selftest``,
+  ``clock-report-selftest``, ``ci-place-selftest``, ``check-floorplan-selftest``).
+- The layout does not depend on the thread count: release 1.0 rebuilt at 4 threads (run repeat-1) equals
+  its build at 8 byte for byte, and so does route-14 (8 threads) against signoff-9 (4 threads).
+- ``make eco`` repairs setup and hold of both modes on the routed database. It was tried once (run table),
+  and the signed-off layout did not need it.
+
+Open
+~~~~
+
+- The mutant proofs. Survivors with both benches are ``read_burst_match`` stuck at 0 (all modules), and
+  the head entry's pending flag in the tail cache and the lookup release of a waiting count (control
+  logic). With the main bench alone, three mutants that keep a regional clock gate open survive as well.
+  None of them changes an output under legal inputs, and the sign-off's proofs of the first three end
+  undecided at their CPU limits of 20 s and 34 s. Release 1.1's configuration set ``patience = 7``,
+  reckoned so that these proofs would get seven times their limits within a whole run's time, but in run
+  mut-5 the proof commands kept the same limits, so release 1.2 sets it back to 1. That is the command's
+  behaviour as seen here, and it is not worked round. No 'tool:' row stands in signoff/pending for it,
+  because the mutant check passes in every run and the command wants no row under a passing check.
+- The release's mutant bar is met on a draw that the RTL change moved. The change for T2 added a mutant
+  that the draw sets aside by rule, and the draw shifted by one place: survivor 32 of release 1.0
+  (``entry_full[2]`` stuck at 0 in the refill) is no longer drawn, and the main bench still does not reach
+  it. Nothing was done to the design, the draw or its seed to remove a mutant.
+- The pipeline model reaches five minutes only with queue 0 held to two cells (protocol models note).
+  Without that limit it passes in 1,049 s, outside the project's five-minute rule.
+- The design is well over the planned 50,000 cells. A synthesis with ``NUM_QUEUES`` at 48 gives 65,363
+  cells against 72,349 at 64, but at 48 the workload returns 995 cells per 1,000 cycles: a queue's read
+  then has 3 x 48 = 144 cycles, and the loaded HBM return port stretches reads to 122. The requirement
+  keeps the throughput unchanged across the accepted range, so the build stays at 64 and the planned size
+  is corrected to the measured one in the plan.
