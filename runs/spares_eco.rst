@@ -264,13 +264,13 @@ The report lists four gcell edges over capacity and none at it, each one track o
      - 12
      - 13
 
-Three of them lie at the west edge of the tail bank column, where banks 2 and 3 meet and route-13 left its
-shorts, and the two at x 78 um draw as one patch. The fourth is at the east edge of the head bank column,
-where banks 0 and 1 meet. The capacity in the report is the adjusted one, with the reserves of
+Three of them lie at the west edge of tail banks 2 and 3, where the two banks meet and near the corner where
+route-13 left its shorts, and the two at x 78 um draw as one patch. The fourth lies at the east edge of head
+banks 0 and 1, where those two meet. The capacity in the report is the adjusted one, with the reserves of
 ``flow/fastroute.tcl`` taken off, and the router found no edge short of free tracks (its lines are in
 tools/excerpts/route-15-global-route.txt). The detailed route closed with 0 violations, and the sign-off's
-routing check passed on both levels. The table of targets gave this as no global route overflow, which
-is true of the free tracks and not of the adjusted capacity. It now gives the four edges.
+routing check passed on both levels. The table of targets gave this as no global route overflow, which is true
+of the free tracks and not of the adjusted capacity. It now gives the four edges.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +292,8 @@ The map was made from the working build's files by the new target, in a checkout
 links to them, with make told to take eco1-3's DEF as it stands (``-o``), so no flow step ran. The check
 on the ECO's route log failed, as it must, on a copy with a final congestion report line added (``route.log
 reports congestion of the ECO's own route``) and on a folder without a route log. The PNG has 128 colours
-at most, as the layout picture, and names its generator in a comment. Two rebuilds gave the same bytes.
+at most, as the layout picture, and names its generator in a comment. Three runs gave the same bytes, the
+last after the ECO step had been redone in the working build.
 
-What the map does not show: the ECO's own global route of its 149 nets, for which the router wrote no
-report. Their detailed route is covered by the sign-off's routing check alone.
+The map does not show the ECO's own global route of its 149 nets, for which the router wrote no report.
+Their routing is covered only by the ECO's detailed route (0 violations) and the sign-off's routing check.
