@@ -8,6 +8,7 @@ module wasat_voq_tb;
     realtime core_high = 0.470ns;
     realtime core_low = 0.471ns;
     realtime pclk_phase = 0.0ns;
+    realtime time_step = 1ps;           // precision of this file, measured at the start
     logic    clk_core = 1'b0;
     logic    pclk = 1'b0;
     logic    scan_clk = 1'b0;
@@ -172,27 +173,88 @@ module wasat_voq_tb;
     );
 
     // CLOCK GENERATION
-    initial begin
-        void'($value$plusargs("period_ns=%f", period_ns));
-        core_high = $floor(period_ns * 500.0) / 1000.0 * 1ns;
-        core_low = period_ns * 1ns - core_high;
-        forever begin
-            #(core_high) clk_core = 1'b1;
-            #(core_low) clk_core = 1'b0;
-        end
-    end
+    // Every edge is placed at its absolute time, rounded to the time step, so that rounding never adds up
+    // over a run. At 10 ps the old generator's half periods of 0.470 ns and 0.471 ns both round to 0.47 ns,
+    // and its clk_core then gained 1 ps a cycle on the period that the reset placement assumed.
+    // +clock_drift brings back that generator and placement, for the clearance self-test.
+    bit      clock_drift = $test$plusargs("clock_drift");
+    longint  core_rises = 0;
+    realtime core_rise_time = -1ns;     // last rising edge of clk_core
+    realtime next_core_rise = 0ns;      // scheduled, on the time step
+    realtime apb_edge_time = -1ns;      // last edge of pclk, either way
+    realtime next_apb_edge = 0ns;
 
     voq_random phase_source = new(1);
     voq_random stimulus = new(2);
     voq_random scenario = new(3);
 
+    function automatic realtime on_step(realtime value);
+        return $floor(value / time_step + 0.5) * time_step;
+    endfunction
+
+    task automatic wait_until(realtime target);
+        #(target - $realtime);
+    endtask
+
+    // A delay shorter than half the precision does not advance time
+    task automatic measure_time_step();
+        realtime start;
+        time_step = 1ps;
+        forever begin
+            start = $realtime;
+            #(time_step);
+            if ($realtime > start)
+                break;
+            time_step = time_step * 10.0;
+        end
+        time_step = $realtime - start;
+    endtask
+
+    task automatic core_clock();
+        realtime period = period_ns * 1ns;
+        next_core_rise = on_step(core_high);
+        forever begin
+            if (clock_drift) #(next_core_rise - $realtime);
+            else wait_until(next_core_rise);
+            clk_core = 1'b1;
+            core_rise_time = $realtime;
+            core_rises++;
+            if (clock_drift) begin
+                next_core_rise = $realtime + core_high + core_low;
+                #(core_low) clk_core = 1'b0;
+            end else begin
+                next_core_rise = on_step(core_high + core_rises * period);
+                wait_until(on_step(core_rises * period));
+                clk_core = 1'b0;
+            end
+        end
+    endtask
+
     // pclk starts at a random phase, and 10 ns is no multiple of the core period
+    task automatic apb_clock();
+        longint edges = 0;
+        next_apb_edge = on_step(pclk_phase);
+        forever begin
+            wait_until(next_apb_edge);
+            pclk = ~pclk;
+            apb_edge_time = $realtime;
+            edges++;
+            next_apb_edge = on_step(pclk_phase + edges * 5ns);
+        end
+    endtask
+
     initial begin
         $timeformat(-9, 3, " ns", 12);
+        void'($value$plusargs("period_ns=%f", period_ns));
+        core_high = $floor(period_ns * 500.0) / 1000.0 * 1ns;
+        core_low = period_ns * 1ns - core_high;
         pclk_phase = (phase_source.next() % 10000) * 1ps;
-        note($sformatf("pclk starts at %.3f ns", pclk_phase / 1ns));
-        #(pclk_phase);
-        forever #5ns pclk = ~pclk;
+        measure_time_step();
+        note($sformatf("pclk starts at %.3f ns, time step %.0f ps", pclk_phase / 1ns, time_step / 1ps));
+        fork
+            core_clock();
+            apb_clock();
+        join
     end
 
     initial forever #5ns scan_clk = ~scan_clk;
@@ -676,21 +738,69 @@ module wasat_voq_tb;
         repeat (count) @(posedge clk_core);
     endtask
 
-    // Keeps a reset edge clear of the clock edges so that the cycle it lands in is known
-    task automatic clear_of_edges();
+    // RESET PLACEMENT
+    // A reset edge is kept CLEARANCE away from the last clock edge that happened and from the next one that
+    // is scheduled, so that the edge that first sees it is known. The next edge is taken one time step early,
+    // in case a simulator rounds it the other way.
+    localparam realtime CLEARANCE = 50ps;
+
+    bit clearance_watch = 1'b0;         // reset edges are measured once power-up has placed the first ones
+    bit reset_near_edge = 1'b0;         // a reset edge placed at a clock edge on purpose
+    realtime reset_edge_time = -1ns;
+    bit core_edge_due = 1'b0;
+    bit apb_edge_due = 1'b0;
+
+    function automatic bit clear_now();
+        return $realtime - core_rise_time >= CLEARANCE && next_core_rise - $realtime >= CLEARANCE + time_step
+               && $realtime - apb_edge_time >= CLEARANCE && next_apb_edge - $realtime >= CLEARANCE + time_step;
+    endfunction
+
+    // The placement of the old bench, from the nominal period and phases
+    function automatic bit clear_by_phase();
         realtime period = period_ns * 1ns;
-        realtime core_phase;
-        realtime apb_phase;
-        forever begin
-            core_phase = $realtime - core_high;
-            core_phase = core_phase - $floor(core_phase / period) * period;
-            apb_phase = $realtime - pclk_phase;
-            apb_phase = apb_phase - $floor(apb_phase / 5ns) * 5ns;
-            if (core_phase > 0.05ns && core_phase < period - 0.05ns && apb_phase > 0.05ns && apb_phase < 4.95ns)
-                break;
-            #(0.05ns);
-        end
+        realtime core_phase = $realtime - core_high;
+        realtime apb_phase = $realtime - pclk_phase;
+        core_phase = core_phase - $floor(core_phase / period) * period;
+        apb_phase = apb_phase - $floor(apb_phase / 5ns) * 5ns;
+        return core_phase > CLEARANCE && core_phase < period - CLEARANCE && apb_phase > CLEARANCE
+               && apb_phase < 5ns - CLEARANCE;
+    endfunction
+
+    task automatic clear_of_edges();
+        while (!(clock_drift ? clear_by_phase() : clear_now()))
+            #(CLEARANCE);
     endtask
+
+    // CLEARANCE CHECK
+    // Each reset edge is measured against the clock edges that the simulator actually made on both sides of
+    // it. A distance within half a step of CLEARANCE passes, since times are real numbers.
+    function automatic void check_clearance(realtime distance, string clock, string side);
+        if (distance < CLEARANCE - time_step / 2)
+            report_error($sformatf("reset edge at %t is %.0f ps %s a %s edge, closer than %.0f ps", reset_edge_time,
+                                   distance / 1ps, side, clock, CLEARANCE / 1ps));
+    endfunction
+
+    always @(core_rst_n or presetn) begin
+        if (clearance_watch && !reset_near_edge) begin
+            reset_edge_time = $realtime;
+            check_clearance($realtime - core_rise_time, "clk_core", "after");
+            check_clearance($realtime - apb_edge_time, "pclk", "after");
+            core_edge_due = 1'b1;
+            apb_edge_due = 1'b1;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (core_edge_due)
+            check_clearance($realtime - reset_edge_time, "clk_core", "before");
+        core_edge_due = 1'b0;
+    end
+
+    always @(pclk) begin
+        if (apb_edge_due)
+            check_clearance($realtime - reset_edge_time, "pclk", "before");
+        apb_edge_due = 1'b0;
+    end
 
     task automatic reset_pulse(bit core, bit apb, realtime length = 40ns);
         clear_of_edges();
@@ -723,6 +833,7 @@ module wasat_voq_tb;
         model.power_up();
         expected_base = 8'h00;
         #(40ns);
+        clearance_watch = 1'b1;
         clear_of_edges();
         core_rst_n = 1'b1;
         presetn = 1'b1;
