@@ -452,12 +452,13 @@ that every gate is open while the core reset is held and the APB side sees it.
 pointers of the HBM regions, are lost. The HBM controller, the packet processor and the egress scheduler are
 reset with it, so nothing is carried across. ``STATUS``, the counters and ``QUEUE_SELECT`` return to zero.
 ``HBM_BASE`` keeps its value, so the slice never writes another slice's region. The reset falls
-asynchronously. A transfer at the first ``clk_core`` edge after ``core_rst_n`` falls is discarded by the
-slice, and by the packet processor, scheduler and HBM controller port, which are reset with it. From the
-second edge until the synchronized release, ``in_ready``, ``deq_req_ready`` and ``hbm_rd_ready`` are low.
+asynchronously, and the port rules below count from edge R, the first ``clk_core`` edge at which every
+register sees it (see the next paragraph). A transfer at edge R is discarded by the slice, and by the packet
+processor, scheduler and HBM controller port, which are reset with it. From edge R + 1 until the
+synchronized release, ``in_ready``, ``deq_req_ready`` and ``hbm_rd_ready`` are low.
 ``hbm_wr_valid``, ``hbm_rd_req_valid`` and ``deq_cell_valid`` come from gated regions whose gates open only at
-the first edge of the reset, so they are low from the third edge, and the other side, being in reset,
-ignores them at the second. The ready outputs rise in
+edge R, so they are low from edge R + 2, and the other side, being in reset, ignores them at R + 1. The ready
+outputs rise in
 the second ``clk_core`` cycle after the synchronized release; a transfer offered in the first cycle after
 ``core_rst_n`` rises is taken as soon as they do. An APB access that the APB side had already seen
 acknowledged (its first synchronizer stage had sampled the acknowledge high) completes normally with its
@@ -465,6 +466,36 @@ held data, which no reset clears. One that it had not completes with ``apb_pslve
 access while the core is in reset and for up to four ``pclk`` cycles after ``core_rst_n`` rises, while the
 APB side still sees the reset. A write that completes with ``apb_pslverr`` because of a core reset may or
 may not have taken effect, since the core can take it just before the reset; software writes it again.
+
+**Core reset at a clock edge.** ``core_rst_n`` sets both flops of the core synchronizer at once, and their
+output resets the logic at the next ``clk_core`` edge. Every path from ``core_rst_n`` through the
+synchronizer's set is bounded to 941 ps, one period, in the timing constraints. A fall at least one period
+before an edge is therefore seen by every register at that edge. A fall closer to an edge, or at it, may be
+seen there by some registers and only at the next edge by the others, so edge R is the first or the second
+edge after the fall, and at edge R - 1 the logic may be partly reset. No port accepts a transfer while the
+logic behind it is in reset, which gives the outputs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge R - 1
+     - Edge R
+     - Low from
+   * - ``in_ready``, ``deq_req_ready``, ``hbm_rd_ready``
+     - High or low. A transfer there may be taken or lost.
+     - High or low. The logic is in reset, and a transfer is discarded.
+     - R + 1
+   * - ``hbm_wr_valid``, ``hbm_rd_req_valid``, ``deq_cell_valid``
+     - High or low. A transfer there may be taken or lost.
+     - High or low, and discarded by the other side.
+     - R + 2
+
+A transfer lost at edge R - 1 changes nothing that the ports can see, since the reset empties every queue
+and the other side is reset with the slice. A ready output that is high at edge R + 1 or later is a design
+fault. In a zero-delay simulation (RTL, or a netlist without its timing), edge R is the first edge after the
+fall, and a fall at the same instant as an edge leaves the order of the two to the simulator, so a testbench
+places the fall at least one time step before or after the edge.
 
 **APB reset alone.** Only the APB side of the handshake is reset. An access in progress is abandoned; a write
 that the core had already taken stays done. The core side returns to idle, and the registers, ``HBM_BASE``

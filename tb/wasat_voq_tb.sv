@@ -1686,6 +1686,91 @@ module wasat_voq_tb;
         check_registers();
     endtask
 
+    // CORE RESET AT A CLOCK EDGE
+    // core_rst_n falls a few time steps before or after a clk_core edge, with traffic running. In a zero-delay
+    // run every register sees the fall at the first edge after it (edge 1), so the ready outputs must be low
+    // from edge 2 and the valid outputs from edge 3 until the release.
+    bit     edge_trial = 1'b0;
+    longint edge_trial_first = 0;       // core_rises at edge 1
+    int     edge_trial_judged = 0;
+
+    always @(posedge clk_core) begin
+        if (edge_trial && !core_rst_n) begin
+            longint number;
+            number = core_rises - edge_trial_first + 1;
+            if (number == 1)
+                note($sformatf("at edge 1: in_ready %b deq_req_ready %b hbm_rd_ready %b hbm_wr_valid %b hbm_rd_req_valid %b deq_cell_valid %b",
+                               in_ready, deq_req_ready, hbm_rd_ready, hbm_wr_valid, hbm_rd_req_valid, deq_cell_valid));
+            if (number >= 2) begin
+                edge_trial_judged++;
+                if (in_ready !== 1'b0 || deq_req_ready !== 1'b0 || hbm_rd_ready !== 1'b0)
+                    report_error($sformatf("port ready at edge %0d after a core reset at a clock edge: in_ready %b deq_req_ready %b hbm_rd_ready %b",
+                                           number, in_ready, deq_req_ready, hbm_rd_ready));
+            end
+            if (number >= 3 && (hbm_wr_valid !== 1'b0 || hbm_rd_req_valid !== 1'b0 || deq_cell_valid !== 1'b0))
+                report_error($sformatf("valid at edge %0d after a core reset at a clock edge: hbm_wr_valid %b hbm_rd_req_valid %b deq_cell_valid %b",
+                                       number, hbm_wr_valid, hbm_rd_req_valid, deq_cell_valid));
+        end
+    end
+
+    // steps < 0 places the fall that many time steps before an edge, steps > 0 after one. The same instant is
+    // not tried, since the order of two events in one time step is free and no edge could be called first.
+    task automatic reset_at_edge(int steps);
+        realtime fall;
+        string side = (steps < 0) ? "before" : "after";
+        @(posedge clk_core);
+        if (steps < 0)
+            fall = next_core_rise + steps * time_step;
+        else
+            fall = core_rise_time + steps * time_step;
+        wait_until(fall);
+        if ($realtime - core_rise_time < time_step / 2 || next_core_rise - $realtime < time_step / 2)
+            report_error($sformatf("core reset placed at %t, on the clk_core edge", $realtime));
+        reset_near_edge = 1'b1;
+        core_rst_n = 1'b0;
+        edge_trial_first = core_rises + 1;
+        edge_trial = 1'b1;
+        note($sformatf("core reset falls %0d ps %s clk_core edge %0d", int'((steps < 0 ? -steps : steps) * time_step / 1ps),
+                       side, (steps < 0) ? edge_trial_first : edge_trial_first - 1));
+        @(posedge clk_core);
+        reset_near_edge = 1'b0;
+        #(40ns);
+        clear_of_edges();
+        core_rst_n = 1'b1;
+        edge_trial = 1'b0;
+    endtask
+
+    task automatic run_reset_edge();
+        int offsets[$] = '{-1, 1, -2, 2, -3, 3};
+        int judged;
+
+        watchdog_cycles = 20000;
+        bring_up(8'h4D);
+        u_hbm.latency = 24;
+        u_hbm.latency_spread = 8;
+        u_hbm.pick_random = 1'b1;
+        u_hbm.wr_ready_percent = 90;
+        u_hbm.rd_req_ready_percent = 90;
+        background_traffic(0, 16);
+        ingress_offer_percent = 100;
+        egress_offer_percent = 25;
+
+        foreach (offsets[i]) begin
+            judged = edge_trial_judged;
+            wait_cycles(300);
+            reset_at_edge(offsets[i]);
+            if (edge_trial_judged - judged < 30)
+                report_error($sformatf("only %0d edges judged in the core reset %0d steps from an edge",
+                                       edge_trial_judged - judged, offsets[i]));
+        end
+
+        wait_cycles(300);
+        stop_traffic();
+        drain_all();
+        check_registers();
+        note($sformatf("%0d core resets at a clock edge, %0d edges in reset judged", offsets.size(), edge_trial_judged));
+    endtask
+
     // APB
     task automatic send_cells(int queue, int cells, int extra_bytes = 0);
         for (int i = 0; i < cells; i++)
@@ -2113,7 +2198,8 @@ module wasat_voq_tb;
         void'($value$plusargs("test=%s", test_name));
         hbm_defaults();
         note($sformatf("test %s, clk_core %.3f ns", test_name, period_ns));
-        if (!(test_name inside {"workload", "tail", "region_full", "miss", "resets", "apb", "murphi", "random"})) begin
+        if (!(test_name inside {"workload", "tail", "region_full", "miss", "resets", "reset_edge", "apb", "murphi",
+                                "random"})) begin
             report_error($sformatf("unknown test %s", test_name));
             finish_run();
         end
@@ -2156,6 +2242,14 @@ module wasat_voq_tb;
         wait (test_started);
         if (test_name == "resets") begin
             run_resets();
+            finish_run();
+        end
+    end
+
+    initial begin : reset_edge_process
+        wait (test_started);
+        if (test_name == "reset_edge") begin
+            run_reset_edge();
             finish_run();
         end
     end
