@@ -1693,6 +1693,7 @@ module wasat_voq_tb;
     bit     edge_trial = 1'b0;
     longint edge_trial_first = 0;       // core_rises at edge 1
     int     edge_trial_judged = 0;
+    int     ready_low_from = 2;         // +ready_low_from=1 is the self-test, since the readies are high at edge 1
 
     always @(posedge clk_core) begin
         if (edge_trial && !core_rst_n) begin
@@ -1701,7 +1702,7 @@ module wasat_voq_tb;
             if (number == 1)
                 note($sformatf("at edge 1: in_ready %b deq_req_ready %b hbm_rd_ready %b hbm_wr_valid %b hbm_rd_req_valid %b deq_cell_valid %b",
                                in_ready, deq_req_ready, hbm_rd_ready, hbm_wr_valid, hbm_rd_req_valid, deq_cell_valid));
-            if (number >= 2) begin
+            if (number >= ready_low_from) begin
                 edge_trial_judged++;
                 if (in_ready !== 1'b0 || deq_req_ready !== 1'b0 || hbm_rd_ready !== 1'b0)
                     report_error($sformatf("port ready at edge %0d after a core reset at a clock edge: in_ready %b deq_req_ready %b hbm_rd_ready %b",
@@ -1745,6 +1746,7 @@ module wasat_voq_tb;
         int judged;
 
         watchdog_cycles = 20000;
+        void'($value$plusargs("ready_low_from=%d", ready_low_from));
         bring_up(8'h4D);
         u_hbm.latency = 24;
         u_hbm.latency_spread = 8;
