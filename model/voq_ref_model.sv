@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package voq_ref_model_pkg;
 
     // SIZES

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module voq_apb_master
     import voq_tb_pkg::*;
 (

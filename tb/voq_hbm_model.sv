@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module voq_hbm_model
     import voq_tb_pkg::*;
     import voq_ref_model_pkg::NUM_QUEUES;

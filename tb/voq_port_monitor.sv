@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module voq_port_monitor
     import voq_tb_pkg::*;
 (

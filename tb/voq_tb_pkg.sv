@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package voq_tb_pkg;
 
     int error_count = 0;

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module wasat_voq_tb;
 
     import voq_tb_pkg::*;
