@@ -1,8 +1,8 @@
 diff --git a/designs/wasat_voq.json b/designs/wasat_voq.json
-index 5883b46..b9e5b9e 100644
+index 1b96dc4..c64f1ab 100644
 --- a/designs/wasat_voq.json
 +++ b/designs/wasat_voq.json
-@@ -78,7 +78,8 @@
+@@ -79,7 +79,8 @@
        "+test=murphi +cases=region_full,move_rule,refill_rule,hit_order",
        "+test=murphi +cases=drain_merge,release_forward,boundary_beat,age_rule,young_second",
        "+test=random +seed=1",
@@ -13,10 +13,10 @@ index 5883b46..b9e5b9e 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/model/voq_ref_model.sv b/model/voq_ref_model.sv
-index 33d9687..2c2eba3 100644
+index cf03780..25c70e8 100644
 --- a/model/voq_ref_model.sv
 +++ b/model/voq_ref_model.sv
-@@ -38,6 +38,11 @@ package voq_ref_model_pkg;
+@@ -40,6 +40,11 @@ package voq_ref_model_pkg;
          longint       hbm_return_cycle;   // -1 while not seen on the HBM read port
      } cell_t;
  
@@ -28,7 +28,7 @@ index 33d9687..2c2eba3 100644
      class voq_ref_model;
  
          // QUEUE STREAMS
-@@ -56,6 +61,11 @@ package voq_ref_model_pkg;
+@@ -58,6 +63,11 @@ package voq_ref_model_pkg;
          logic [7:0]   hbm_base;
          logic [5:0]   queue_select;
  
@@ -40,7 +40,7 @@ index 33d9687..2c2eba3 100644
          function new();
              power_up();
          endfunction
-@@ -72,6 +82,7 @@ package voq_ref_model_pkg;
+@@ -74,6 +84,7 @@ package voq_ref_model_pkg;
                  cells_taken[q] = 0;
                  partial_data[q] = '0;
                  partial_bytes[q] = 0;
@@ -48,7 +48,7 @@ index 33d9687..2c2eba3 100644
              end
              beat_count = 0;
              eop_count = 0;
-@@ -169,6 +180,41 @@ package voq_ref_model_pkg;
+@@ -171,6 +182,41 @@ package voq_ref_model_pkg;
              return 1'b1;
          endfunction
  
@@ -170,7 +170,7 @@ index 78da720..0d0d369 100644
          .queue_select       (queue_select)
      );
 diff --git a/tb/README.rst b/tb/README.rst
-index dd113a4..1f3749f 100644
+index ae2fe99..071e134 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -53,6 +53,13 @@ We keep to these rules in every run:
@@ -187,7 +187,7 @@ index dd113a4..1f3749f 100644
  - From the second ``clk_core`` edge after ``core_rst_n`` falls until the release, the ready outputs and the
    valid outputs are low. They stay low at the first three edges after ``core_rst_n`` rises, and at the
    fourth ``deq_req_ready`` and ``hbm_rd_ready`` are high, and ``in_ready`` too if a beat has been offered
-@@ -130,6 +137,16 @@ The findings column names the rows of the Wasat-VOQ design review that each run
+@@ -141,6 +148,19 @@ The findings column names the rows of the Wasat-VOQ design review that each run
       - Random traffic over 24 consecutive queues with bad beats, random back-pressure, latency and return
         order, and counter reads in traffic, then a full drain and exact register values.
       - all
@@ -199,37 +199,40 @@ index dd113a4..1f3749f 100644
 +       with either outcome allowed but each burst at the outcome's base, and each sweep must see both
 +       outcomes. Bursts are held across a core reset alone (the next write is accepted), an APB reset alone
 +       (still refused, also with the reset inside the access) and both resets (HBM_BASE cleared, then
-+       accepted). QUEUE_STATUS bits 13:0 are checked against the bursts seen on the write port.
++       accepted). QUEUE_STATUS bits 13:0 are checked against the bursts seen on the write port. After the
++       first refused write, a second one is made and every register is read, with QUEUE_STATUS for five
++       queues, and each access's ``apb_prdata`` and ``apb_pslverr`` must equal the model's in every bit,
++       the refused write's own response included.
 +     - S2, C7
  
  Each check of the bench was seen to fail on a behavioural stand-in of the slice with a fault injected: a
  late hit, a flipped byte, a wrong ``deq_cell_queue``, early drops, HBM_BASE cleared by a core reset, a
-@@ -139,6 +156,10 @@ write, a fourth tail cell, read data held after an access, a 16th waiting reques
+@@ -150,6 +170,10 @@ write, a fourth tail cell, read data held after an access, a 16th waiting reques
  change while waiting, bad beats counted, an ingress at two beats in three cycles, a wrong QUEUE_STATUS and
  an access accepted inside a core reset.
  
 +The ``hbm_base`` run fails on the RTL from before the refusal rule, which accepts every write: the refused
-+cases, both sweeps and the APB reset case end in errors, while the accepted cases, the core reset case and the
++cases, the read-back, both sweeps and the APB reset case end in errors, while the accepted cases, the core reset case and the
 +both-resets case pass there.
 +
  Protocol-model case files
  -------------------------
  
-@@ -240,6 +261,9 @@ Verilator CPU seconds of each run in one bench check of sign-off, with the age-r
+@@ -263,6 +287,9 @@ Verilator CPU seconds of each run in one bench check of sign-off, with the age-r
+ The age-rule case adds 11,300 cycles and about 0.2 s to the second ``murphi`` run. The ``reset_edge`` run
+ was timed in ``make bench`` and is not in the sum of the eleven.
  
- The age-rule case adds 11,300 cycles and about 0.2 s to the second ``murphi`` run.
- 
-+The ``hbm_base`` run has not been timed in a sign-off bench check yet. It takes 53,000 cycles and about
-+0.35 s in ``make bench``.
++The ``hbm_base`` run has not been timed in a sign-off bench check yet. It takes 55,300 cycles and about
++0.5 s in ``make bench``.
 +
  Clock-gating testbench
  ----------------------
  
 diff --git a/tb/wasat_voq_tb.sv b/tb/wasat_voq_tb.sv
-index b7be024..62b45f2 100644
+index 76d89b8..42953f3 100644
 --- a/tb/wasat_voq_tb.sv
 +++ b/tb/wasat_voq_tb.sv
-@@ -59,6 +59,7 @@ module wasat_voq_tb;
+@@ -62,6 +62,7 @@ module wasat_voq_tb;
      logic         apb_pslverr;
  
      logic [7:0]   expected_base = 8'h00;
@@ -237,7 +240,7 @@ index b7be024..62b45f2 100644
  
      wasat_voq dut (
          .clk_core         (clk_core),
-@@ -109,7 +110,7 @@ module wasat_voq_tb;
+@@ -112,7 +113,7 @@ module wasat_voq_tb;
      voq_hbm_model u_hbm (
          .clk              (clk_core),
          .rst_n            (core_rst_n),
@@ -246,7 +249,7 @@ index b7be024..62b45f2 100644
          .hbm_wr_valid     (hbm_wr_valid),
          .hbm_wr_ready     (hbm_wr_ready),
          .hbm_wr_addr      (hbm_wr_addr),
-@@ -285,6 +286,30 @@ module wasat_voq_tb;
+@@ -349,6 +350,30 @@ module wasat_voq_tb;
      longint worst_latency = 0;
      longint last_accept_cycle = 0;
  
@@ -277,7 +280,7 @@ index b7be024..62b45f2 100644
      initial begin
          for (int q = 0; q < queue_count; q++) begin
              requested[q] = 0;
-@@ -293,6 +318,8 @@ module wasat_voq_tb;
+@@ -357,6 +382,8 @@ module wasat_voq_tb;
              for (int i = 0; i < 4; i++)
                  return_ring[q][i] = 0;
          end
@@ -286,7 +289,7 @@ index b7be024..62b45f2 100644
          ingress_beat = '{queue: 0, bytes: 0, data: '0, eop: 1'b0};
      end
  
-@@ -556,6 +583,8 @@ module wasat_voq_tb;
+@@ -620,6 +647,8 @@ module wasat_voq_tb;
      function automatic void take_hbm_write();
          int queue = hbm_wr_addr[19:14];
          longint index;
@@ -295,7 +298,7 @@ index b7be024..62b45f2 100644
          if (queue >= NUM_QUEUES)
              return;
          index = model.find_cell(queue, spill_cursor[queue], hbm_wr_data);
-@@ -571,6 +600,27 @@ module wasat_voq_tb;
+@@ -635,6 +664,27 @@ module wasat_voq_tb;
          spill_cursor[queue] = int'(index) + 1;
      endfunction
  
@@ -323,7 +326,7 @@ index b7be024..62b45f2 100644
      function automatic void take_hbm_return();
          bit [28:0] key = {hbm_return_addr, hbm_rd_last};
          if (spill_cell.exists(key)) begin
-@@ -590,6 +640,8 @@ module wasat_voq_tb;
+@@ -654,6 +704,8 @@ module wasat_voq_tb;
                  return_ring[q][i] = 0;
          end
          spill_cell.delete();
@@ -332,7 +335,7 @@ index b7be024..62b45f2 100644
          ingress_fifo.delete();
          egress_fifo.delete();
          request_offered = 1'b0;
-@@ -622,6 +674,15 @@ module wasat_voq_tb;
+@@ -686,6 +738,15 @@ module wasat_voq_tb;
                  take_beat();
                  ingress_offered = 1'b0;
              end
@@ -348,7 +351,7 @@ index b7be024..62b45f2 100644
              if (hbm_wr_valid === 1'b1 && hbm_wr_ready)
                  take_hbm_write();
              if (hbm_rd_valid && hbm_rd_ready === 1'b1)
-@@ -767,16 +828,77 @@ module wasat_voq_tb;
+@@ -880,16 +941,77 @@ module wasat_voq_tb;
          completed = apb_result_completed;
      endtask
  
@@ -430,7 +433,7 @@ index b7be024..62b45f2 100644
      endtask
  
      task automatic reg_read(logic [11:0] address, output logic [31:0] value);
-@@ -1427,16 +1549,26 @@ module wasat_voq_tb;
+@@ -1540,16 +1662,26 @@ module wasat_voq_tb;
          bit error_after;
          bit completed_after;
          realtime fraction = (scenario.next() % 9800 + 100) * 1ps;
@@ -457,7 +460,7 @@ index b7be024..62b45f2 100644
  
          if (kind == 0 && !completed)
              report_error($sformatf("APB access did not complete across a core reset at pclk cycle %0d", offset));
-@@ -1455,6 +1587,10 @@ module wasat_voq_tb;
+@@ -1568,6 +1700,10 @@ module wasat_voq_tb;
          else if (kind == 2) begin
              if (after !== 32'd0)
                  report_error($sformatf("HBM_BASE is 0x%08h after both resets", after));
@@ -468,7 +471,7 @@ index b7be024..62b45f2 100644
          end else if (write && completed && !error) begin
              if (after !== {24'd0, new_base})
                  report_error($sformatf("HBM_BASE is 0x%08h after a completed write of 0x%02h and reset kind %0d at pclk cycle %0d",
-@@ -1992,6 +2128,260 @@ module wasat_voq_tb;
+@@ -2192,6 +2328,330 @@ module wasat_voq_tb;
          end
      endtask
  
@@ -699,6 +702,74 @@ index b7be024..62b45f2 100644
 +                                   name, outcomes, first, last));
 +    endtask
 +
++    // REFUSED WRITE READ BACK
++    // A refused HBM_BASE write, then every register, QUEUE_STATUS for several queues among them, with every bit
++    // of apb_prdata and apb_pslverr compared with the model and the write's own response too. The slice is
++    // idle, so QUEUE_STATUS is exact. One call of the access serves the whole list.
++    typedef struct {
++        bit          write;
++        logic [11:0] address;
++        logic [31:0] data;
++    } readback_t;
++
++    task automatic refused_write_readback(int held_queue);
++        logic [7:0] new_base = expected_base ^ 8'hA5;
++        int queues[$] = '{held_queue, 0, 6, 22, 63};
++        readback_t accesses[$];
++        logic [11:0] registers[$] = '{REG_ID, REG_HBM_BASE, REG_STATUS, REG_DROP_COUNT, REG_EOP_COUNT, REG_BEAT_COUNT,
++                                      REG_CELL_COUNT, REG_QUEUE_SELECT, REG_QUEUE_STATUS};
++        logic [31:0] value;
++        logic [31:0] expected_data;
++        bit expected_error;
++        bit error;
++        bit completed;
++        int queue;
++        longint start;
++        string kind;
++
++        if (model.bursts_held(held_queue) == 0)
++            report_error($sformatf("case refused write read back: queue %0d holds no burst", held_queue));
++        accesses.push_back('{write: 1'b1, address: REG_HBM_BASE, data: {24'd0, new_base}});
++        foreach (registers[i])
++            accesses.push_back('{write: 1'b0, address: registers[i], data: 32'd0});
++        foreach (queues[i]) begin
++            accesses.push_back('{write: 1'b1, address: REG_QUEUE_SELECT, data: queues[i]});
++            accesses.push_back('{write: 1'b0, address: REG_QUEUE_SELECT, data: 32'd0});
++            accesses.push_back('{write: 1'b0, address: REG_QUEUE_STATUS, data: 32'd0});
++        end
++        accesses.push_back('{write: 1'b0, address: REG_HBM_BASE, data: 32'd0});
++
++        foreach (accesses[i]) begin
++            start = cycle;
++            apb_access(accesses[i].write, accesses[i].address, accesses[i].data, value, error, completed);
++
++            // a write reads zero, and only the HBM_BASE write is refused
++            expected_error = model.register_error(accesses[i].address, accesses[i].write);
++            expected_data = 32'd0;
++            if (accesses[i].write && accesses[i].address == REG_HBM_BASE) begin
++                expected_error = surely_held_queue(start) >= 0;
++                if (!expected_error)
++                    report_error("case refused write read back: no burst surely held at the HBM_BASE write");
++            end else if (!accesses[i].write) begin
++                queue = int'(model.queue_select);
++                if (accesses[i].address == REG_QUEUE_STATUS)
++                    expected_data = queue_shown() ? fresh_queue_status(queue) : 32'd0;
++                else
++                    expected_data = model.read_register(accesses[i].address);
++            end
++
++            kind = accesses[i].write ? "write" : "read";
++            if (!completed || value !== expected_data || error !== expected_error)
++                report_error($sformatf("case refused write read back: %s of 0x%03h (QUEUE_SELECT %0d) completed %b prdata 0x%08h pslverr %b, expected prdata 0x%08h pslverr %b",
++                                       kind, accesses[i].address, model.queue_select,
++                                       completed, value, error, expected_data, expected_error));
++            if (accesses[i].write && accesses[i].address == REG_QUEUE_SELECT && completed && !error)
++                model.write_register(REG_QUEUE_SELECT, accesses[i].data);
++        end
++        note($sformatf("case refused write read back: write of 0x%02h over 0x%02h and %0d accesses compared", new_base,
++                       expected_base, accesses.size()));
++    endtask
++
 +    task automatic run_hbm_base();
 +        watchdog_cycles = 150000;
 +        bring_up(8'h3A);
@@ -721,6 +792,8 @@ index b7be024..62b45f2 100644
 +                for (int sweep = 0; sweep < 2; sweep++)
 +                    base_sweep(sweep == 1, 22 + sweep, 0, 47);
 +            play_base_case(base_cases[i]);
++            if (i == 0)
++                refused_write_readback(base_cases[i].queue);
 +        end
 +
 +        check_registers();
@@ -729,17 +802,16 @@ index b7be024..62b45f2 100644
      // MAIN
      // Each run has its own process, which keeps each compiled process small
      string test_name = "workload";
-@@ -2002,7 +2392,8 @@ module wasat_voq_tb;
-         void'($value$plusargs("test=%s", test_name));
+@@ -2203,7 +2663,7 @@ module wasat_voq_tb;
          hbm_defaults();
          note($sformatf("test %s, clk_core %.3f ns", test_name, period_ns));
--        if (!(test_name inside {"workload", "tail", "region_full", "miss", "resets", "apb", "murphi", "random"})) begin
-+        if (!(test_name inside {"workload", "tail", "region_full", "miss", "resets", "apb", "murphi", "random",
-+                                "hbm_base"})) begin
+         if (!(test_name inside {"workload", "tail", "region_full", "miss", "resets", "reset_edge", "apb", "murphi",
+-                                "random"})) begin
++                                "random", "hbm_base"})) begin
              report_error($sformatf("unknown test %s", test_name));
              finish_run();
          end
-@@ -2073,4 +2464,12 @@ module wasat_voq_tb;
+@@ -2282,4 +2742,12 @@ module wasat_voq_tb;
          end
      end
  
