@@ -93,3 +93,50 @@ bench-age-selftest:
 		fi; \
 	done; \
 	exit $$failed
+
+# NETLIST RUNS OF THE MAIN BENCH
+# Four-state runs of the routed netlists with the kit's cell models and without timing: the base's netlist
+# with this bench, and the ECO's with the patched bench, which adds test=hbm_base. The netlists are read, never
+# built here, so NETLIST_BASE and NETLIST_ECO1 name them. A run fails without its own BENCH PASS, and a
+# netlist that is missing fails the target.
+NETLIST_BENCH_BUILD ?= build/netlist_bench
+NETLIST_BASE ?= $(BUILD)/final.v
+NETLIST_ECO1 ?= $(ECO1_BUILD)/final.v
+BENCH_NETLIST_CELLS ?= $(FOUR_STATE_DIR)/cells.v
+NETLIST_BASE_TESTS = resets reset_edge
+NETLIST_ECO1_TESTS = resets reset_edge hbm_base
+NETLIST_BENCH_PLUSARGS ?=
+
+# $(call netlist_bench_files,JSON) lists the bench files of a design description with absolute paths
+netlist_bench_files = $(shell cd $(BENCH_ROOT) && $(BENCH_PYTHON) -c 'import json, os; \
+	print(" ".join(os.path.abspath(f) for f in json.load(open("$(1)"))["bench"]["files"]))')
+
+.PHONY: netlist-bench
+netlist-bench: $(BENCH_NETLIST_CELLS) $(ECO1_JSON)
+	@cd $(BENCH_ROOT) && mkdir -p $(NETLIST_BENCH_BUILD) && : > $(NETLIST_BENCH_BUILD)/times.txt; \
+	failed=0; \
+	for level in base eco1; do \
+		if [ $$level = base ]; then \
+			netlist=$(NETLIST_BASE); files="$(call netlist_bench_files,$(BENCH_JSON))"; tests="$(NETLIST_BASE_TESTS)"; \
+		else \
+			netlist=$(NETLIST_ECO1); files="$(call netlist_bench_files,$(ECO1_JSON))"; tests="$(NETLIST_ECO1_TESTS)"; \
+		fi; \
+		if [ ! -f "$$netlist" ]; then echo "$$level: no netlist at $$netlist"; failed=1; continue; fi; \
+		list=$(NETLIST_BENCH_BUILD)/$$level.f; \
+		printf '%s\n' $(abspath $(BENCH_NETLIST_CELLS)) $$(realpath $$netlist) $$files > $$list; \
+		for test in $$tests; do \
+			log=$(NETLIST_BENCH_BUILD)/$${level}_$$test.log; \
+			start=$$(date +%s.%N); \
+			$(call run_netlist_simulation,$(BENCH_TOP),$$list,$$log,$(NETLIST_BENCH_PLUSARGS) +test=$$test +period_ns=$(BENCH_PERIOD)); \
+			status=$$?; \
+			seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+			verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+			cycles=$$(sed -n 's/^SUMMARY cycles \([0-9]*\).*/\1/p' $$log); \
+			printf '%s %s %.1f s %s cycles\n' $$level $$test $$seconds "$$cycles" >> $(NETLIST_BENCH_BUILD)/times.txt; \
+			printf '%s test=%s: %s (%.1f s, %s cycles)\n' $$level $$test "$${verdict:-no verdict}" $$seconds "$$cycles"; \
+			if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+				failed=1; grep -m 3 "^ERROR" $$log || tail -5 $$log; \
+			fi; \
+		done; \
+	done; \
+	exit $$failed
