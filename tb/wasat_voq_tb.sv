@@ -1721,7 +1721,6 @@ module wasat_voq_tb;
     task automatic reset_at_edge(int steps);
         realtime fall;
         string side = (steps < 0) ? "before" : "after";
-        @(posedge clk_core);
         if (steps < 0)
             fall = next_core_rise + steps * time_step;
         else
@@ -1753,15 +1752,26 @@ module wasat_voq_tb;
         u_hbm.latency = 24;
         u_hbm.latency_spread = 8;
         u_hbm.pick_random = 1'b1;
-        u_hbm.wr_ready_percent = 90;
-        u_hbm.rd_req_ready_percent = 90;
+        u_hbm.wr_ready_percent = 50;
+        u_hbm.rd_req_ready_percent = 50;
         background_traffic(0, 16);
         ingress_offer_percent = 100;
         egress_offer_percent = 25;
 
+        // Each fall comes where an HBM write or read request waits for its ready, or three edges after a
+        // request was taken, so that the valid outputs are busy at edge 1 too
         foreach (offsets[i]) begin
+            int count = 0;
             judged = edge_trial_judged;
             wait_cycles(300);
+            do begin
+                @(posedge clk_core);
+                count++;
+            end while (count < 3000 && !((i % 3 == 0) ? hbm_wr_valid === 1'b1 && hbm_wr_ready !== 1'b1 :
+                                         (i % 3 == 1) ? hbm_rd_req_valid === 1'b1 && hbm_rd_req_ready !== 1'b1 :
+                                                        deq_req_valid === 1'b1 && deq_req_ready === 1'b1));
+            if (i % 3 == 2)
+                wait_cycles(HIT_LATENCY - 1);
             reset_at_edge(offsets[i]);
             if (edge_trial_judged - judged < 30)
                 report_error($sformatf("only %0d edges judged in the core reset %0d steps from an edge",
