@@ -170,7 +170,7 @@ index 78da720..0d0d369 100644
          .queue_select       (queue_select)
      );
 diff --git a/tb/README.rst b/tb/README.rst
-index ae2fe99..071e134 100644
+index 3b75e19..0480357 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -53,6 +53,13 @@ We keep to these rules in every run:
@@ -187,7 +187,7 @@ index ae2fe99..071e134 100644
  - From the second ``clk_core`` edge after ``core_rst_n`` falls until the release, the ready outputs and the
    valid outputs are low. They stay low at the first three edges after ``core_rst_n`` rises, and at the
    fourth ``deq_req_ready`` and ``hbm_rd_ready`` are high, and ``in_ready`` too if a beat has been offered
-@@ -141,6 +148,19 @@ The findings column names the rows of the Wasat-VOQ design review that each run
+@@ -143,6 +150,19 @@ The findings column names the rows of the Wasat-VOQ design review that each run
       - Random traffic over 24 consecutive queues with bad beats, random back-pressure, latency and return
         order, and counter reads in traffic, then a full drain and exact register values.
       - all
@@ -207,7 +207,7 @@ index ae2fe99..071e134 100644
  
  Each check of the bench was seen to fail on a behavioural stand-in of the slice with a fault injected: a
  late hit, a flipped byte, a wrong ``deq_cell_queue``, early drops, HBM_BASE cleared by a core reset, a
-@@ -150,6 +170,10 @@ write, a fourth tail cell, read data held after an access, a 16th waiting reques
+@@ -152,6 +172,10 @@ write, a fourth tail cell, read data held after an access, a 16th waiting reques
  change while waiting, bad beats counted, an ingress at two beats in three cycles, a wrong QUEUE_STATUS and
  an access accepted inside a core reset.
  
@@ -218,7 +218,7 @@ index ae2fe99..071e134 100644
  Protocol-model case files
  -------------------------
  
-@@ -263,6 +287,9 @@ Verilator CPU seconds of each run in one bench check of sign-off, with the age-r
+@@ -308,6 +332,9 @@ Verilator CPU seconds of each run in one bench check of sign-off, with the age-r
  The age-rule case adds 11,300 cycles and about 0.2 s to the second ``murphi`` run. The ``reset_edge`` run
  was timed in ``make bench`` and is not in the sum of the eleven.
  
@@ -229,7 +229,7 @@ index ae2fe99..071e134 100644
  ----------------------
  
 diff --git a/tb/wasat_voq_tb.sv b/tb/wasat_voq_tb.sv
-index 76d89b8..42953f3 100644
+index f364fb5..3059454 100644
 --- a/tb/wasat_voq_tb.sv
 +++ b/tb/wasat_voq_tb.sv
 @@ -62,6 +62,7 @@ module wasat_voq_tb;
@@ -471,7 +471,7 @@ index 76d89b8..42953f3 100644
          end else if (write && completed && !error) begin
              if (after !== {24'd0, new_base})
                  report_error($sformatf("HBM_BASE is 0x%08h after a completed write of 0x%02h and reset kind %0d at pclk cycle %0d",
-@@ -2192,6 +2328,330 @@ module wasat_voq_tb;
+@@ -2202,6 +2338,330 @@ module wasat_voq_tb;
          end
      endtask
  
@@ -802,7 +802,7 @@ index 76d89b8..42953f3 100644
      // MAIN
      // Each run has its own process, which keeps each compiled process small
      string test_name = "workload";
-@@ -2203,7 +2663,7 @@ module wasat_voq_tb;
+@@ -2213,7 +2673,7 @@ module wasat_voq_tb;
          hbm_defaults();
          note($sformatf("test %s, clk_core %.3f ns", test_name, period_ns));
          if (!(test_name inside {"workload", "tail", "region_full", "miss", "resets", "reset_edge", "apb", "murphi",
@@ -811,7 +811,7 @@ index 76d89b8..42953f3 100644
              report_error($sformatf("unknown test %s", test_name));
              finish_run();
          end
-@@ -2282,4 +2742,12 @@ module wasat_voq_tb;
+@@ -2292,4 +2752,12 @@ module wasat_voq_tb;
          end
      end
  
