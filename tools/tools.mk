@@ -17,6 +17,10 @@ $(SIMULATOR) -f $(2) --top $(1) -nospecify --timescale 1ns/1ps --seed 1 \
 	--threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) $(4) > $(3) 2>&1
 endef
 
+# $(call simulation_precision,P) gives every file the precision P (10ps, say) over its own timescale, for the
+# netlist runs of the main bench at a coarser step
+simulation_precision = --timescale-override 1ns/$(1)
+
 # SYNTHESIS
 # tools/synth.tcl reads the slow corner of the kit and the SDC of functional mode.
 SYNTH_NETLIST_FILES = $(BUILD)/synth.v
