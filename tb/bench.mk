@@ -106,6 +106,7 @@ BENCH_NETLIST_CELLS ?= $(FOUR_STATE_DIR)/cells.v
 NETLIST_BASE_TESTS = resets reset_edge
 NETLIST_ECO1_TESTS = resets reset_edge hbm_base
 NETLIST_BENCH_PLUSARGS ?=
+NETLIST_BENCH_PRECISION ?=
 
 # $(call netlist_bench_files,JSON) lists the bench files of a design description with absolute paths
 netlist_bench_files = $(shell cd $(BENCH_ROOT) && $(BENCH_PYTHON) -c 'import json, os; \
@@ -127,7 +128,8 @@ netlist-bench: $(BENCH_NETLIST_CELLS) $(ECO1_JSON)
 		for test in $$tests; do \
 			log=$(NETLIST_BENCH_BUILD)/$${level}_$$test.log; \
 			start=$$(date +%s.%N); \
-			$(call run_netlist_simulation,$(BENCH_TOP),$$list,$$log,$(NETLIST_BENCH_PLUSARGS) +test=$$test +period_ns=$(BENCH_PERIOD)); \
+			$(call run_netlist_simulation,$(BENCH_TOP),$$list,$$log,$(if $(NETLIST_BENCH_PRECISION),$(call \
+				simulation_precision,$(NETLIST_BENCH_PRECISION))) $(NETLIST_BENCH_PLUSARGS) +test=$$test +period_ns=$(BENCH_PERIOD)); \
 			status=$$?; \
 			seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 			verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
