@@ -362,6 +362,14 @@ Young-flag change and release 1.1 (RTL d344615, outline held at release 1.0's):
      - 0
      - 0
      - 12,258
+   * - bench-edges-1
+     - bench with clock edges at absolute times and ``test=reset_edge``, routed netlists of both levels
+     - ``make bench`` on both levels, ``make netlist-bench`` at 1 ps and 10 ps: every run BENCH PASS
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and of mut-5 also `Mutants`_.
 
@@ -372,5 +380,9 @@ The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and 
 .. _First full pass: first_pass.rst
 
 The record of route-15 to eco1-r1 is `Spare cells and the first ECO`_.
+
+The record of bench-edges-1 is `Reset edges in the netlist runs`_.
+
+.. _Reset edges in the netlist runs: reset_edges.rst
 
 .. _Spare cells and the first ECO: spares_eco.rst
