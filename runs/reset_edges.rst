@@ -42,8 +42,8 @@ the reset one edge later and its ready outputs were still high at what the monit
 never drifted. The same failure comes on the RTL in Verilator once the clock drifts there too, with the old
 generator and a period of 0.9415 ns::
 
-    ERROR  2499.269 ns: reset edge at  2499.269 ns is 0 ps after a clk_core edge, closer than 50 ps
-    ERROR  2500.210 ns: ready high at edge 2 of core reset: in_ready 1 deq_req_ready 1 hbm_rd_ready 1
+    ERROR  2498.654 ns: reset edge at  2498.654 ns is 0 ps after a clk_core edge, closer than 50 ps
+    ERROR  2499.596 ns: ready high at edge 2 of core reset: in_ready 1 deq_req_ready 1 hbm_rd_ready 1
 
 Fix
 ---

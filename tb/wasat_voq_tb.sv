@@ -216,14 +216,14 @@ module wasat_voq_tb;
         realtime period = period_ns * 1ns;
         next_core_rise = on_step(core_high);
         forever begin
-            if (clock_drift) #(next_core_rise - $realtime);
-            else wait_until(next_core_rise);
+            wait_until(next_core_rise);
             clk_core = 1'b1;
             core_rise_time = $realtime;
             core_rises++;
             if (clock_drift) begin
                 next_core_rise = $realtime + core_high + core_low;
                 #(core_low) clk_core = 1'b0;
+                next_core_rise = $realtime + core_high;
             end else begin
                 next_core_rise = on_step(core_high + core_rises * period);
                 wait_until(on_step(core_rises * period));
