@@ -170,7 +170,7 @@ index 78da720..0d0d369 100644
          .queue_select       (queue_select)
      );
 diff --git a/tb/README.rst b/tb/README.rst
-index 3b75e19..0480357 100644
+index d235f51..5845c4e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -53,6 +53,13 @@ We keep to these rules in every run:
@@ -218,7 +218,7 @@ index 3b75e19..0480357 100644
  Protocol-model case files
  -------------------------
  
-@@ -308,6 +332,9 @@ Verilator CPU seconds of each run in one bench check of sign-off, with the age-r
+@@ -309,6 +333,9 @@ Verilator CPU seconds of each run in one bench check of sign-off, with the age-r
  The age-rule case adds 11,300 cycles and about 0.2 s to the second ``murphi`` run. The ``reset_edge`` run
  was timed in ``make bench`` and is not in the sum of the eleven.
  
@@ -229,7 +229,7 @@ index 3b75e19..0480357 100644
  ----------------------
  
 diff --git a/tb/wasat_voq_tb.sv b/tb/wasat_voq_tb.sv
-index f364fb5..3059454 100644
+index d46e282..9ba63b1 100644
 --- a/tb/wasat_voq_tb.sv
 +++ b/tb/wasat_voq_tb.sv
 @@ -62,6 +62,7 @@ module wasat_voq_tb;
