@@ -72,9 +72,8 @@
       "+test=tail",
       "+test=region_full",
       "+test=miss",
-      "+test=resets",
+      "+test=resets,reset_edge",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=reset_edge",
       "+test=apb",
       "+test=murphi +cases=region_full,move_rule,refill_rule,hit_order",
       "+test=murphi +cases=drain_merge,release_forward,boundary_beat,age_rule,young_second",

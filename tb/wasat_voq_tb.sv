@@ -283,7 +283,11 @@ module wasat_voq_tb;
     int           queue_count = NUM_QUEUES;     // a variable, so that loops over queues stay loops
     longint       cycle = 0;
     bit           core_rst_prev = 1'b1;
-    longint       watchdog_cycles = 400000;
+    string        test_name = "workload";
+    string        test_list[$];                 // tests still to play in this run
+    bit           test_started = 1'b0;
+    longint       watchdog_cycles = 400000;     // from the start of the test
+    longint       test_start_cycle = 0;
 
     // ingress generator
     localparam int INGRESS_IDLE = 0;
@@ -706,8 +710,8 @@ module wasat_voq_tb;
         deq_req_valid <= request_offered;
         deq_req_queue <= 6'(request_queue);
 
-        if (cycle >= watchdog_cycles) begin
-            report_error($sformatf("watchdog: run not finished after %0d cycles", cycle));
+        if (cycle - test_start_cycle >= watchdog_cycles) begin
+            report_error($sformatf("watchdog: test %s not finished after %0d cycles", test_name, cycle - test_start_cycle));
             report_waiting();
             finish_run();
         end
@@ -829,7 +833,10 @@ module wasat_voq_tb;
     // Both resets fall ahead of the first clock edge and are held for the minimum length. Accesses may end
     // with pslverr for four pclk cycles after the core reset rises, so the first one waits for them.
     task automatic power_up();
-        #(0.1ns);
+        if (core_rises == 0)
+            #(0.1ns);
+        else
+            clear_of_edges();
         core_rst_n = 1'b0;
         presetn = 1'b0;
         model.power_up();
@@ -2203,93 +2210,116 @@ module wasat_voq_tb;
     endtask
 
     // MAIN
-    // Each run has its own process, which keeps each compiled process small
-    string test_name = "workload";
-    bit    test_started = 1'b0;
+    // Each test has its own process, which keeps each compiled process small. +test=NAME,NAME plays several
+    // tests in one run, each from its own power-up, in the order given and each at most once. A process
+    // waits on changes of the name, since Verilator 5.046 turns a string literal in a wait condition into
+    // C++ that does not compile.
+    task automatic end_test();
+        if (test_list.size() == 0) begin
+            finish_run();
+            return;
+        end
+        test_name = test_list.pop_front();
+        test_start_cycle = cycle;
+        watchdog_cycles = 400000;
+        hbm_defaults();
+        note($sformatf("test %s", test_name));
+    endtask
 
     initial begin : main
+        string names = "workload";
+        string name = "";
         $timeformat(-9, 3, " ns", 12);
-        void'($value$plusargs("test=%s", test_name));
-        hbm_defaults();
-        note($sformatf("test %s, clk_core %.3f ns", test_name, period_ns));
-        if (!(test_name inside {"workload", "tail", "region_full", "miss", "resets", "reset_edge", "apb", "murphi",
-                                "random"})) begin
-            report_error($sformatf("unknown test %s", test_name));
-            finish_run();
+        void'($value$plusargs("test=%s", names));
+        for (int i = 0; i <= names.len(); i++) begin
+            if (i == names.len() || names[i] == ",") begin
+                if (!(name inside {"workload", "tail", "region_full", "miss", "resets", "reset_edge", "apb", "murphi",
+                                   "random"})) begin
+                    report_error($sformatf("unknown test %s", name));
+                    finish_run();
+                end
+                test_list.push_back(name);
+                name = "";
+            end else begin
+                name = {name, names.substr(i, i)};
+            end
         end
+        test_name = test_list.pop_front();
+        hbm_defaults();
+        note($sformatf("test %s, clk_core %.3f ns", names, period_ns));
         test_started = 1'b1;
     end
 
     initial begin : workload_process
         wait (test_started);
-        if (test_name == "workload") begin
-            run_workload();
-            finish_run();
-        end
+        while (test_name != "workload")
+            @(test_name);
+        run_workload();
+        end_test();
     end
 
     initial begin : tail_process
         wait (test_started);
-        if (test_name == "tail") begin
-            run_tail();
-            finish_run();
-        end
+        while (test_name != "tail")
+            @(test_name);
+        run_tail();
+        end_test();
     end
 
     initial begin : region_full_process
         wait (test_started);
-        if (test_name == "region_full") begin
-            run_region_full();
-            finish_run();
-        end
+        while (test_name != "region_full")
+            @(test_name);
+        run_region_full();
+        end_test();
     end
 
     initial begin : miss_process
         wait (test_started);
-        if (test_name == "miss") begin
-            run_miss();
-            finish_run();
-        end
+        while (test_name != "miss")
+            @(test_name);
+        run_miss();
+        end_test();
     end
 
     initial begin : resets_process
         wait (test_started);
-        if (test_name == "resets") begin
-            run_resets();
-            finish_run();
-        end
+        while (test_name != "resets")
+            @(test_name);
+        run_resets();
+        end_test();
     end
 
     initial begin : reset_edge_process
         wait (test_started);
-        if (test_name == "reset_edge") begin
-            run_reset_edge();
-            finish_run();
-        end
+        while (test_name != "reset_edge")
+            @(test_name);
+        run_reset_edge();
+        end_test();
     end
 
     initial begin : apb_process
         wait (test_started);
-        if (test_name == "apb") begin
-            run_apb();
-            finish_run();
-        end
+        while (test_name != "apb")
+            @(test_name);
+        run_apb();
+        end_test();
     end
 
     initial begin : murphi_process
         wait (test_started);
-        if (test_name == "murphi") begin
-            run_murphi();
-            finish_run();
-        end
+        while (test_name != "murphi")
+            @(test_name);
+        run_murphi();
+        end_test();
     end
 
     initial begin : random_process
         wait (test_started);
-        if (test_name == "random") begin
-            run_random();
-            finish_run();
-        end
+        while (test_name != "random")
+            @(test_name);
+        run_random();
+        end_test();
     end
 
 endmodule
