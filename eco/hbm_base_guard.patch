@@ -1,8 +1,8 @@
 diff --git a/designs/wasat_voq.json b/designs/wasat_voq.json
-index 1b96dc4..c64f1ab 100644
+index e2ce0fa..47de8c5 100644
 --- a/designs/wasat_voq.json
 +++ b/designs/wasat_voq.json
-@@ -79,7 +79,8 @@
+@@ -78,7 +78,8 @@
        "+test=murphi +cases=region_full,move_rule,refill_rule,hit_order",
        "+test=murphi +cases=drain_merge,release_forward,boundary_beat,age_rule,young_second",
        "+test=random +seed=1",
@@ -170,7 +170,7 @@ index 78da720..0d0d369 100644
          .queue_select       (queue_select)
      );
 diff --git a/tb/README.rst b/tb/README.rst
-index d235f51..5845c4e 100644
+index e179510..de9b066 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -53,6 +53,13 @@ We keep to these rules in every run:
@@ -218,9 +218,9 @@ index d235f51..5845c4e 100644
  Protocol-model case files
  -------------------------
  
-@@ -309,6 +333,9 @@ Verilator CPU seconds of each run in one bench check of sign-off, with the age-r
- The age-rule case adds 11,300 cycles and about 0.2 s to the second ``murphi`` run. The ``reset_edge`` run
- was timed in ``make bench`` and is not in the sum of the eleven.
+@@ -311,6 +335,9 @@ Verilator CPU seconds of each run in one bench check of sign-off, with the age-r
+ The age-rule case adds 11,300 cycles and about 0.2 s to the second ``murphi`` run. The ``reset_edge`` part
+ of the first resets run was timed in ``make bench`` and is not in the sum.
  
 +The ``hbm_base`` run has not been timed in a sign-off bench check yet. It takes 55,300 cycles and about
 +0.5 s in ``make bench``.
@@ -229,7 +229,7 @@ index d235f51..5845c4e 100644
  ----------------------
  
 diff --git a/tb/wasat_voq_tb.sv b/tb/wasat_voq_tb.sv
-index d46e282..9ba63b1 100644
+index ccad8eb..11f39d3 100644
 --- a/tb/wasat_voq_tb.sv
 +++ b/tb/wasat_voq_tb.sv
 @@ -62,6 +62,7 @@ module wasat_voq_tb;
@@ -249,7 +249,7 @@ index d46e282..9ba63b1 100644
          .hbm_wr_valid     (hbm_wr_valid),
          .hbm_wr_ready     (hbm_wr_ready),
          .hbm_wr_addr      (hbm_wr_addr),
-@@ -349,6 +350,30 @@ module wasat_voq_tb;
+@@ -353,6 +354,30 @@ module wasat_voq_tb;
      longint worst_latency = 0;
      longint last_accept_cycle = 0;
  
@@ -280,7 +280,7 @@ index d46e282..9ba63b1 100644
      initial begin
          for (int q = 0; q < queue_count; q++) begin
              requested[q] = 0;
-@@ -357,6 +382,8 @@ module wasat_voq_tb;
+@@ -361,6 +386,8 @@ module wasat_voq_tb;
              for (int i = 0; i < 4; i++)
                  return_ring[q][i] = 0;
          end
@@ -289,7 +289,7 @@ index d46e282..9ba63b1 100644
          ingress_beat = '{queue: 0, bytes: 0, data: '0, eop: 1'b0};
      end
  
-@@ -620,6 +647,8 @@ module wasat_voq_tb;
+@@ -624,6 +651,8 @@ module wasat_voq_tb;
      function automatic void take_hbm_write();
          int queue = hbm_wr_addr[19:14];
          longint index;
@@ -298,7 +298,7 @@ index d46e282..9ba63b1 100644
          if (queue >= NUM_QUEUES)
              return;
          index = model.find_cell(queue, spill_cursor[queue], hbm_wr_data);
-@@ -635,6 +664,27 @@ module wasat_voq_tb;
+@@ -639,6 +668,27 @@ module wasat_voq_tb;
          spill_cursor[queue] = int'(index) + 1;
      endfunction
  
@@ -326,7 +326,7 @@ index d46e282..9ba63b1 100644
      function automatic void take_hbm_return();
          bit [28:0] key = {hbm_return_addr, hbm_rd_last};
          if (spill_cell.exists(key)) begin
-@@ -654,6 +704,8 @@ module wasat_voq_tb;
+@@ -658,6 +708,8 @@ module wasat_voq_tb;
                  return_ring[q][i] = 0;
          end
          spill_cell.delete();
@@ -335,7 +335,7 @@ index d46e282..9ba63b1 100644
          ingress_fifo.delete();
          egress_fifo.delete();
          request_offered = 1'b0;
-@@ -686,6 +738,15 @@ module wasat_voq_tb;
+@@ -690,6 +742,15 @@ module wasat_voq_tb;
                  take_beat();
                  ingress_offered = 1'b0;
              end
@@ -351,7 +351,7 @@ index d46e282..9ba63b1 100644
              if (hbm_wr_valid === 1'b1 && hbm_wr_ready)
                  take_hbm_write();
              if (hbm_rd_valid && hbm_rd_ready === 1'b1)
-@@ -880,16 +941,77 @@ module wasat_voq_tb;
+@@ -887,16 +948,77 @@ module wasat_voq_tb;
          completed = apb_result_completed;
      endtask
  
@@ -433,7 +433,7 @@ index d46e282..9ba63b1 100644
      endtask
  
      task automatic reg_read(logic [11:0] address, output logic [31:0] value);
-@@ -1540,16 +1662,26 @@ module wasat_voq_tb;
+@@ -1547,16 +1669,26 @@ module wasat_voq_tb;
          bit error_after;
          bit completed_after;
          realtime fraction = (scenario.next() % 9800 + 100) * 1ps;
@@ -460,7 +460,7 @@ index d46e282..9ba63b1 100644
  
          if (kind == 0 && !completed)
              report_error($sformatf("APB access did not complete across a core reset at pclk cycle %0d", offset));
-@@ -1568,6 +1700,10 @@ module wasat_voq_tb;
+@@ -1575,6 +1707,10 @@ module wasat_voq_tb;
          else if (kind == 2) begin
              if (after !== 32'd0)
                  report_error($sformatf("HBM_BASE is 0x%08h after both resets", after));
@@ -471,7 +471,7 @@ index d46e282..9ba63b1 100644
          end else if (write && completed && !error) begin
              if (after !== {24'd0, new_base})
                  report_error($sformatf("HBM_BASE is 0x%08h after a completed write of 0x%02h and reset kind %0d at pclk cycle %0d",
-@@ -2202,6 +2338,330 @@ module wasat_voq_tb;
+@@ -2209,6 +2345,330 @@ module wasat_voq_tb;
          end
      endtask
  
@@ -800,27 +800,27 @@ index d46e282..9ba63b1 100644
 +    endtask
 +
      // MAIN
-     // Each run has its own process, which keeps each compiled process small
-     string test_name = "workload";
-@@ -2213,7 +2673,7 @@ module wasat_voq_tb;
-         hbm_defaults();
-         note($sformatf("test %s, clk_core %.3f ns", test_name, period_ns));
-         if (!(test_name inside {"workload", "tail", "region_full", "miss", "resets", "reset_edge", "apb", "murphi",
--                                "random"})) begin
-+                                "random", "hbm_base"})) begin
-             report_error($sformatf("unknown test %s", test_name));
-             finish_run();
-         end
-@@ -2292,4 +2752,12 @@ module wasat_voq_tb;
-         end
+     // Each test has its own process, which keeps each compiled process small. +test=NAME,NAME plays several
+     // tests in one run, each from its own power-up, in the order given and each at most once. A process
+@@ -2234,7 +2694,7 @@ module wasat_voq_tb;
+         for (int i = 0; i <= names.len(); i++) begin
+             if (i == names.len() || names[i] == ",") begin
+                 if (!(name inside {"workload", "tail", "region_full", "miss", "resets", "reset_edge", "apb", "murphi",
+-                                   "random"})) begin
++                                   "random", "hbm_base"})) begin
+                     report_error($sformatf("unknown test %s", name));
+                     finish_run();
+                 end
+@@ -2322,4 +2782,12 @@ module wasat_voq_tb;
+         end_test();
      end
  
 +    initial begin : hbm_base_process
 +        wait (test_started);
-+        if (test_name == "hbm_base") begin
-+            run_hbm_base();
-+            finish_run();
-+        end
++        while (test_name != "hbm_base")
++            @(test_name);
++        run_hbm_base();
++        end_test();
 +    end
 +
  endmodule
