@@ -91,12 +91,14 @@ placement, and is the self-test of the check. No RTL changed.
 Reset at a clock edge
 ---------------------
 
-The interface note, section Resets, now counts the core port rules from edge R, the first edge at which
-every register sees the reset, and gives each port's state at edges R - 1 and R. ``test=reset_edge`` drops
-``core_rst_n`` one, two and three time steps before and after a ``clk_core`` edge, six times in traffic. In a
-zero-delay run edge R is the first edge after the fall, and the bench judges the ready outputs from R + 1
-and the valid outputs from R + 2 until the release. Each fall comes where an HBM request waits or a hit is
-due, and every ready and valid output was high at edge R in at least one of the six.
+The interface note, section Resets, now counts the core port rules from edge R, the first edge at which every
+register sees the reset, and gives each port's state at edges R - 1 and R. ``test=reset_edge`` drops
+``core_rst_n`` one, two and three time steps before and after a ``clk_core`` edge, six times in traffic. The
+sign-off takes at most twelve bench runs, and the ECO level's ``test=hbm_base`` is already the twelfth, so
+``+test`` now takes a list and the first resets run is ``+test=resets,reset_edge``, each test from its own
+power-up. In a zero-delay run edge R is the first edge after the fall, and the bench judges the ready outputs
+from R + 1 and the valid outputs from R + 2 until the release. Each fall comes where an HBM request waits or a
+hit is due, and every ready and valid output was high at edge R in at least one of the six.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +110,7 @@ due, and every ready and valid output was high at edge R in at least one of the 
    * - Base RTL
      - Verilator
      - 1 ps
-     - PASS, 252 edges in reset judged, 3,811 cycles, 0.05 s
+     - PASS, 252 edges in reset judged, 3,811 cycles, 0.05 s alone and 0.55 s after ``test=resets``
    * - ECO RTL
      - Verilator
      - 1 ps
@@ -143,8 +145,8 @@ Netlist runs
 
 ``make netlist-bench`` runs ``test=resets`` and ``test=reset_edge`` on the base's netlist and those two and
 ``test=hbm_base`` on the ECO's. On two threads one run of the target took 22.7 s (5.9 s, 2.4 s, 6.2 s, 3.1 s
-and 4.5 s), and over six runs of the target, two of them at a forced 10 ps step, a single run took between 2.3
-s and 9.4 s. That is short enough for ``make signoff``, which does not run it yet. It failed as it must on a
+and 4.5 s), and over every run of the target made for this record, some at a forced 10 ps step, a single run
+took between 2.3 s and 9.4 s. That is short enough for ``make signoff``, which does not run it yet. It failed as it must on a
 missing netlist and with ``+ready_low_from=1``, and with ``+clock_drift`` at a forced 10 ps step.
 
 Open points
