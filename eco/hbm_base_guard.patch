@@ -170,7 +170,7 @@ index 78da720..0d0d369 100644
          .queue_select       (queue_select)
      );
 diff --git a/tb/README.rst b/tb/README.rst
-index e179510..de9b066 100644
+index 9dbdde5..7344acc 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -53,6 +53,13 @@ We keep to these rules in every run:
@@ -218,7 +218,7 @@ index e179510..de9b066 100644
  Protocol-model case files
  -------------------------
  
-@@ -311,6 +335,9 @@ Verilator CPU seconds of each run in one bench check of sign-off, with the age-r
+@@ -312,6 +336,9 @@ Verilator CPU seconds of each run in one bench check of sign-off, with the age-r
  The age-rule case adds 11,300 cycles and about 0.2 s to the second ``murphi`` run. The ``reset_edge`` part
  of the first resets run was timed in ``make bench`` and is not in the sum.
  
