@@ -137,8 +137,8 @@ in Verilator and on the ECO's netlist. On the base RTL, which accepts the write,
 
     ERROR  1056.457 ns: case refused write read back: write of 0x004 (QUEUE_SELECT 5) completed 1 prdata 0x00000000 pslverr 0, expected prdata 0x00000000 pslverr 1
 
-and so does the patched bench on the base's netlist. The patch was regenerated and applies to this branch
-without offsets.
+and so does the patched bench on the base's netlist. The patch was written again with ``make eco1-patch``
+and applies to this branch without offsets.
 
 Netlist runs
 ------------
