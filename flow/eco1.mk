@@ -42,20 +42,6 @@ $(ECO1_JSON): $(ECO1_STAMPS)/sources.sum
 		json.dump(d, open(sys.argv[3], "w"), indent=2)' \
 		$(ECO1_SOURCES)/designs/wasat_voq.json build/$(ECO1)/src/ $@
 
-# The patch is written again from an edited copy as the diff of the whole copy against this checkout's
-# sources, in git's format, so that it applies with patch -p1 as before.
-.PHONY: eco1-patch
-eco1-patch:
-	@test -f $(ECO1_JSON) || { echo "No patched copy in $(ECO1_SOURCES): run make eco1-sources first"; exit 1; }
-	@rm -rf $(ECO1_BUILD)/patch_tree && mkdir -p $(ECO1_BUILD)/patch_tree
-	@cd $(PROJECT_ROOT) && cp -r --parents $(ECO1_SOURCE_FILES) $(ECO1_BUILD)/patch_tree
-	@cd $(ECO1_BUILD)/patch_tree && git init -q && git add -A \
-		&& git -c user.name=eco1 -c user.email=eco1@localhost commit -qm sources \
-		&& rm -rf rtl model tb tests designs && cp -r $(addprefix $(ECO1_SOURCES)/,rtl model tb tests designs) . \
-		&& git add -A && git diff --cached > $(ECO1_PATCH)
-	@rm -rf $(ECO1_BUILD)/patch_tree
-	@echo "$(ECO1_PATCH): $$(grep -c '^diff --git' $(ECO1_PATCH)) files changed"
-
 # SYNTHESIS OF THE PATCHED RTL
 .PHONY: eco1-synth
 eco1-synth: $(ECO1_BUILD)/synth.v

@@ -142,3 +142,22 @@ netlist-bench: $(BENCH_NETLIST_CELLS) $(ECO1_JSON)
 		done; \
 	done; \
 	exit $$failed
+
+# ECO PATCH
+# The patch of the first ECO is written again from an edited patched copy as the diff of the whole copy
+# against this checkout's sources, in git's format, so that it applies with patch -p1 as before. It stands
+# here and not in flow/eco1.mk, whose content is an input of the ECO's layout stamp.
+.PHONY: eco1-patch
+eco1-patch:
+	@test -f $(ECO1_JSON) || { echo "No patched copy in $(ECO1_SOURCES): run make eco1-sources first"; exit 1; }
+	@{ sha256sum $(ECO1_PATCH) $(addprefix $(PROJECT_ROOT)/,$(ECO1_SOURCE_FILES)); echo ''; } \
+		| cmp -s - $(ECO1_STAMPS)/sources.sum \
+		|| { echo "The sources or the patch changed after the copy was made: make eco1-sources, then edit again"; exit 1; }
+	@rm -rf $(ECO1_BUILD)/patch_tree && mkdir -p $(ECO1_BUILD)/patch_tree
+	@cd $(PROJECT_ROOT) && cp -r --parents $(ECO1_SOURCE_FILES) $(ECO1_BUILD)/patch_tree
+	@cd $(ECO1_BUILD)/patch_tree && git init -q && git add -A \
+		&& git -c user.name=eco1 -c user.email=eco1@localhost commit -qm sources \
+		&& rm -rf rtl model tb tests designs && cp -r $(addprefix $(ECO1_SOURCES)/,rtl model tb tests designs) . \
+		&& git add -A && git diff --cached > $(ECO1_PATCH)
+	@rm -rf $(ECO1_BUILD)/patch_tree
+	@echo "$(ECO1_PATCH): $$(grep -c '^diff --git' $(ECO1_PATCH)) files changed"
