@@ -72,7 +72,7 @@
       "+test=tail",
       "+test=region_full",
       "+test=miss",
-      "+test=resets",
+      "+test=resets,reset_edge",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+1",
       "+test=apb",
       "+test=murphi +cases=region_full,move_rule,refill_rule,hit_order",

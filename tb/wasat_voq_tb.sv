@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module wasat_voq_tb;
 
     import voq_tb_pkg::*;
@@ -8,6 +10,7 @@ module wasat_voq_tb;
     realtime core_high = 0.470ns;
     realtime core_low = 0.471ns;
     realtime pclk_phase = 0.0ns;
+    realtime time_step = 1ps;           // precision of this file, measured at the start
     logic    clk_core = 1'b0;
     logic    pclk = 1'b0;
     logic    scan_clk = 1'b0;
@@ -172,27 +175,88 @@ module wasat_voq_tb;
     );
 
     // CLOCK GENERATION
-    initial begin
-        void'($value$plusargs("period_ns=%f", period_ns));
-        core_high = $floor(period_ns * 500.0) / 1000.0 * 1ns;
-        core_low = period_ns * 1ns - core_high;
-        forever begin
-            #(core_high) clk_core = 1'b1;
-            #(core_low) clk_core = 1'b0;
-        end
-    end
+    // Every edge is placed at its absolute time, rounded to the time step, so that rounding never adds up
+    // over a run. At 10 ps the old generator's half periods of 0.470 ns and 0.471 ns both round to 0.47 ns,
+    // and its clk_core then gained 1 ps a cycle on the period that the reset placement assumed.
+    // +clock_drift brings back that generator and placement, for the clearance self-test.
+    bit      clock_drift = $test$plusargs("clock_drift");
+    longint  core_rises = 0;
+    realtime core_rise_time = -1ns;     // last rising edge of clk_core
+    realtime next_core_rise = 0ns;      // scheduled, on the time step
+    realtime apb_edge_time = -1ns;      // last edge of pclk, either way
+    realtime next_apb_edge = 0ns;
 
     voq_random phase_source = new(1);
     voq_random stimulus = new(2);
     voq_random scenario = new(3);
 
+    function automatic realtime on_step(realtime value);
+        return $floor(value / time_step + 0.5) * time_step;
+    endfunction
+
+    task automatic wait_until(realtime target);
+        #(target - $realtime);
+    endtask
+
+    // A delay shorter than half the precision does not advance time
+    task automatic measure_time_step();
+        realtime start;
+        time_step = 1ps;
+        forever begin
+            start = $realtime;
+            #(time_step);
+            if ($realtime > start)
+                break;
+            time_step = time_step * 10.0;
+        end
+        time_step = $realtime - start;
+    endtask
+
+    task automatic core_clock();
+        realtime period = period_ns * 1ns;
+        next_core_rise = on_step(core_high);
+        forever begin
+            wait_until(next_core_rise);
+            clk_core = 1'b1;
+            core_rise_time = $realtime;
+            core_rises++;
+            if (clock_drift) begin
+                next_core_rise = $realtime + core_high + core_low;
+                #(core_low) clk_core = 1'b0;
+                next_core_rise = $realtime + core_high;
+            end else begin
+                next_core_rise = on_step(core_high + core_rises * period);
+                wait_until(on_step(core_rises * period));
+                clk_core = 1'b0;
+            end
+        end
+    endtask
+
     // pclk starts at a random phase, and 10 ns is no multiple of the core period
+    task automatic apb_clock();
+        longint edges = 0;
+        next_apb_edge = on_step(pclk_phase);
+        forever begin
+            wait_until(next_apb_edge);
+            pclk = ~pclk;
+            apb_edge_time = $realtime;
+            edges++;
+            next_apb_edge = on_step(pclk_phase + edges * 5ns);
+        end
+    endtask
+
     initial begin
         $timeformat(-9, 3, " ns", 12);
+        void'($value$plusargs("period_ns=%f", period_ns));
+        core_high = $floor(period_ns * 500.0) / 1000.0 * 1ns;
+        core_low = period_ns * 1ns - core_high;
         pclk_phase = (phase_source.next() % 10000) * 1ps;
-        note($sformatf("pclk starts at %.3f ns", pclk_phase / 1ns));
-        #(pclk_phase);
-        forever #5ns pclk = ~pclk;
+        measure_time_step();
+        note($sformatf("pclk starts at %.3f ns, time step %.0f ps", pclk_phase / 1ns, time_step / 1ps));
+        fork
+            core_clock();
+            apb_clock();
+        join
     end
 
     initial forever #5ns scan_clk = ~scan_clk;
@@ -219,7 +283,11 @@ module wasat_voq_tb;
     int           queue_count = NUM_QUEUES;     // a variable, so that loops over queues stay loops
     longint       cycle = 0;
     bit           core_rst_prev = 1'b1;
-    longint       watchdog_cycles = 400000;
+    string        test_name = "workload";
+    string        test_list[$];                 // tests still to play in this run
+    bit           test_started = 1'b0;
+    longint       watchdog_cycles = 400000;     // from the start of the test
+    longint       test_start_cycle = 0;
 
     // ingress generator
     localparam int INGRESS_IDLE = 0;
@@ -642,8 +710,8 @@ module wasat_voq_tb;
         deq_req_valid <= request_offered;
         deq_req_queue <= 6'(request_queue);
 
-        if (cycle >= watchdog_cycles) begin
-            report_error($sformatf("watchdog: run not finished after %0d cycles", cycle));
+        if (cycle - test_start_cycle >= watchdog_cycles) begin
+            report_error($sformatf("watchdog: test %s not finished after %0d cycles", test_name, cycle - test_start_cycle));
             report_waiting();
             finish_run();
         end
@@ -676,21 +744,69 @@ module wasat_voq_tb;
         repeat (count) @(posedge clk_core);
     endtask
 
-    // Keeps a reset edge clear of the clock edges so that the cycle it lands in is known
-    task automatic clear_of_edges();
+    // RESET PLACEMENT
+    // A reset edge is kept CLEARANCE away from the last clock edge that happened and from the next one that
+    // is scheduled, so that the edge that first sees it is known. The next edge is taken one time step early,
+    // in case a simulator rounds it the other way.
+    localparam realtime CLEARANCE = 50ps;
+
+    bit clearance_watch = 1'b0;         // reset edges are measured once power-up has placed the first ones
+    bit reset_near_edge = 1'b0;         // a reset edge placed at a clock edge on purpose
+    realtime reset_edge_time = -1ns;
+    bit core_edge_due = 1'b0;
+    bit apb_edge_due = 1'b0;
+
+    function automatic bit clear_now();
+        return $realtime - core_rise_time >= CLEARANCE && next_core_rise - $realtime >= CLEARANCE + time_step
+               && $realtime - apb_edge_time >= CLEARANCE && next_apb_edge - $realtime >= CLEARANCE + time_step;
+    endfunction
+
+    // The placement of the old bench, from the nominal period and phases
+    function automatic bit clear_by_phase();
         realtime period = period_ns * 1ns;
-        realtime core_phase;
-        realtime apb_phase;
-        forever begin
-            core_phase = $realtime - core_high;
-            core_phase = core_phase - $floor(core_phase / period) * period;
-            apb_phase = $realtime - pclk_phase;
-            apb_phase = apb_phase - $floor(apb_phase / 5ns) * 5ns;
-            if (core_phase > 0.05ns && core_phase < period - 0.05ns && apb_phase > 0.05ns && apb_phase < 4.95ns)
-                break;
-            #(0.05ns);
-        end
+        realtime core_phase = $realtime - core_high;
+        realtime apb_phase = $realtime - pclk_phase;
+        core_phase = core_phase - $floor(core_phase / period) * period;
+        apb_phase = apb_phase - $floor(apb_phase / 5ns) * 5ns;
+        return core_phase > CLEARANCE && core_phase < period - CLEARANCE && apb_phase > CLEARANCE
+               && apb_phase < 5ns - CLEARANCE;
+    endfunction
+
+    task automatic clear_of_edges();
+        while (!(clock_drift ? clear_by_phase() : clear_now()))
+            #(CLEARANCE);
     endtask
+
+    // CLEARANCE CHECK
+    // Each reset edge is measured against the clock edges that the simulator actually made on both sides of
+    // it. A distance within half a step of CLEARANCE passes, since times are real numbers.
+    function automatic void check_clearance(realtime distance, string clock, string side);
+        if (distance < CLEARANCE - time_step / 2)
+            report_error($sformatf("reset edge at %t is %.0f ps %s a %s edge, closer than %.0f ps", reset_edge_time,
+                                   distance / 1ps, side, clock, CLEARANCE / 1ps));
+    endfunction
+
+    always @(core_rst_n or presetn) begin
+        if (clearance_watch && !reset_near_edge) begin
+            reset_edge_time = $realtime;
+            check_clearance($realtime - core_rise_time, "clk_core", "after");
+            check_clearance($realtime - apb_edge_time, "pclk", "after");
+            core_edge_due = 1'b1;
+            apb_edge_due = 1'b1;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (core_edge_due)
+            check_clearance($realtime - reset_edge_time, "clk_core", "before");
+        core_edge_due = 1'b0;
+    end
+
+    always @(pclk) begin
+        if (apb_edge_due)
+            check_clearance($realtime - reset_edge_time, "pclk", "before");
+        apb_edge_due = 1'b0;
+    end
 
     task automatic reset_pulse(bit core, bit apb, realtime length = 40ns);
         clear_of_edges();
@@ -717,12 +833,16 @@ module wasat_voq_tb;
     // Both resets fall ahead of the first clock edge and are held for the minimum length. Accesses may end
     // with pslverr for four pclk cycles after the core reset rises, so the first one waits for them.
     task automatic power_up();
-        #(0.1ns);
+        if (core_rises == 0)
+            #(0.1ns);
+        else
+            clear_of_edges();
         core_rst_n = 1'b0;
         presetn = 1'b0;
         model.power_up();
         expected_base = 8'h00;
         #(40ns);
+        clearance_watch = 1'b1;
         clear_of_edges();
         core_rst_n = 1'b1;
         presetn = 1'b1;
@@ -1575,6 +1695,103 @@ module wasat_voq_tb;
         check_registers();
     endtask
 
+    // CORE RESET AT A CLOCK EDGE
+    // core_rst_n falls a few time steps before or after a clk_core edge, with traffic running. In a zero-delay
+    // run every register sees the fall at the first edge after it (edge 1), so the ready outputs must be low
+    // from edge 2 and the valid outputs from edge 3 until the release.
+    bit     edge_trial = 1'b0;
+    longint edge_trial_first = 0;       // core_rises at edge 1
+    int     edge_trial_judged = 0;
+    int     ready_low_from = 2;         // +ready_low_from=1 is the self-test, since the readies are high at edge 1
+
+    always @(posedge clk_core) begin
+        if (edge_trial && !core_rst_n) begin
+            longint number;
+            number = core_rises - edge_trial_first + 1;
+            if (number == 1)
+                note($sformatf("at edge 1: in_ready %b deq_req_ready %b hbm_rd_ready %b hbm_wr_valid %b hbm_rd_req_valid %b deq_cell_valid %b",
+                               in_ready, deq_req_ready, hbm_rd_ready, hbm_wr_valid, hbm_rd_req_valid, deq_cell_valid));
+            if (number >= ready_low_from) begin
+                edge_trial_judged++;
+                if (in_ready !== 1'b0 || deq_req_ready !== 1'b0 || hbm_rd_ready !== 1'b0)
+                    report_error($sformatf("port ready at edge %0d after a core reset at a clock edge: in_ready %b deq_req_ready %b hbm_rd_ready %b",
+                                           number, in_ready, deq_req_ready, hbm_rd_ready));
+            end
+            if (number >= 3 && (hbm_wr_valid !== 1'b0 || hbm_rd_req_valid !== 1'b0 || deq_cell_valid !== 1'b0))
+                report_error($sformatf("valid at edge %0d after a core reset at a clock edge: hbm_wr_valid %b hbm_rd_req_valid %b deq_cell_valid %b",
+                                       number, hbm_wr_valid, hbm_rd_req_valid, deq_cell_valid));
+        end
+    end
+
+    // steps < 0 places the fall that many time steps before an edge, steps > 0 after one. The same instant is
+    // not tried, since the order of two events in one time step is free and no edge could be called first.
+    task automatic reset_at_edge(int steps);
+        realtime fall;
+        string side = (steps < 0) ? "before" : "after";
+        if (steps < 0)
+            fall = next_core_rise + steps * time_step;
+        else
+            fall = core_rise_time + steps * time_step;
+        wait_until(fall);
+        if ($realtime - core_rise_time < time_step / 2 || next_core_rise - $realtime < time_step / 2)
+            report_error($sformatf("core reset placed at %t, on the clk_core edge", $realtime));
+        reset_near_edge = 1'b1;
+        core_rst_n = 1'b0;
+        edge_trial_first = core_rises + 1;
+        edge_trial = 1'b1;
+        note($sformatf("core reset falls %0d ps %s clk_core edge %0d", int'((steps < 0 ? -steps : steps) * time_step / 1ps),
+                       side, (steps < 0) ? edge_trial_first : edge_trial_first - 1));
+        @(posedge clk_core);
+        reset_near_edge = 1'b0;
+        #(40ns);
+        clear_of_edges();
+        core_rst_n = 1'b1;
+        edge_trial = 1'b0;
+    endtask
+
+    task automatic run_reset_edge();
+        int offsets[$] = '{-1, 1, -2, 2, -3, 3};
+        int judged;
+
+        watchdog_cycles = 20000;
+        void'($value$plusargs("ready_low_from=%d", ready_low_from));
+        bring_up(8'h4D);
+        u_hbm.latency = 24;
+        u_hbm.latency_spread = 8;
+        u_hbm.pick_random = 1'b1;
+        u_hbm.wr_ready_percent = 50;
+        u_hbm.rd_req_ready_percent = 50;
+        background_traffic(0, 16);
+        ingress_offer_percent = 100;
+        egress_offer_percent = 25;
+
+        // Each fall comes where an HBM write or read request waits for its ready, or three edges after a
+        // request was taken, so that the valid outputs are busy at edge 1 too
+        foreach (offsets[i]) begin
+            int count = 0;
+            judged = edge_trial_judged;
+            wait_cycles(300);
+            do begin
+                @(posedge clk_core);
+                count++;
+            end while (count < 3000 && !((i % 3 == 0) ? hbm_wr_valid === 1'b1 && hbm_wr_ready !== 1'b1 :
+                                         (i % 3 == 1) ? hbm_rd_req_valid === 1'b1 && hbm_rd_req_ready !== 1'b1 :
+                                                        deq_req_valid === 1'b1 && deq_req_ready === 1'b1));
+            if (i % 3 == 2)
+                wait_cycles(HIT_LATENCY - 1);
+            reset_at_edge(offsets[i]);
+            if (edge_trial_judged - judged < 30)
+                report_error($sformatf("only %0d edges judged in the core reset %0d steps from an edge",
+                                       edge_trial_judged - judged, offsets[i]));
+        end
+
+        wait_cycles(300);
+        stop_traffic();
+        drain_all();
+        check_registers();
+        note($sformatf("%0d core resets at a clock edge, %0d edges in reset judged", offsets.size(), edge_trial_judged));
+    endtask
+
     // APB
     task automatic send_cells(int queue, int cells, int extra_bytes = 0);
         for (int i = 0; i < cells; i++)
@@ -1993,84 +2210,116 @@ module wasat_voq_tb;
     endtask
 
     // MAIN
-    // Each run has its own process, which keeps each compiled process small
-    string test_name = "workload";
-    bit    test_started = 1'b0;
+    // Each test has its own process, which keeps each compiled process small. +test=NAME,NAME plays several
+    // tests in one run, each from its own power-up, in the order given and each at most once. A process
+    // waits on changes of the name, since Verilator 5.046 turns a string literal in a wait condition into
+    // C++ that does not compile.
+    task automatic end_test();
+        if (test_list.size() == 0) begin
+            finish_run();
+            return;
+        end
+        test_name = test_list.pop_front();
+        test_start_cycle = cycle;
+        watchdog_cycles = 400000;
+        hbm_defaults();
+        note($sformatf("test %s", test_name));
+    endtask
 
     initial begin : main
+        string names = "workload";
+        string name = "";
         $timeformat(-9, 3, " ns", 12);
-        void'($value$plusargs("test=%s", test_name));
-        hbm_defaults();
-        note($sformatf("test %s, clk_core %.3f ns", test_name, period_ns));
-        if (!(test_name inside {"workload", "tail", "region_full", "miss", "resets", "apb", "murphi", "random"})) begin
-            report_error($sformatf("unknown test %s", test_name));
-            finish_run();
+        void'($value$plusargs("test=%s", names));
+        for (int i = 0; i <= names.len(); i++) begin
+            if (i == names.len() || names[i] == ",") begin
+                if (!(name inside {"workload", "tail", "region_full", "miss", "resets", "reset_edge", "apb", "murphi",
+                                   "random"})) begin
+                    report_error($sformatf("unknown test %s", name));
+                    finish_run();
+                end
+                test_list.push_back(name);
+                name = "";
+            end else begin
+                name = {name, names.substr(i, i)};
+            end
         end
+        test_name = test_list.pop_front();
+        hbm_defaults();
+        note($sformatf("test %s, clk_core %.3f ns", names, period_ns));
         test_started = 1'b1;
     end
 
     initial begin : workload_process
         wait (test_started);
-        if (test_name == "workload") begin
-            run_workload();
-            finish_run();
-        end
+        while (test_name != "workload")
+            @(test_name);
+        run_workload();
+        end_test();
     end
 
     initial begin : tail_process
         wait (test_started);
-        if (test_name == "tail") begin
-            run_tail();
-            finish_run();
-        end
+        while (test_name != "tail")
+            @(test_name);
+        run_tail();
+        end_test();
     end
 
     initial begin : region_full_process
         wait (test_started);
-        if (test_name == "region_full") begin
-            run_region_full();
-            finish_run();
-        end
+        while (test_name != "region_full")
+            @(test_name);
+        run_region_full();
+        end_test();
     end
 
     initial begin : miss_process
         wait (test_started);
-        if (test_name == "miss") begin
-            run_miss();
-            finish_run();
-        end
+        while (test_name != "miss")
+            @(test_name);
+        run_miss();
+        end_test();
     end
 
     initial begin : resets_process
         wait (test_started);
-        if (test_name == "resets") begin
-            run_resets();
-            finish_run();
-        end
+        while (test_name != "resets")
+            @(test_name);
+        run_resets();
+        end_test();
+    end
+
+    initial begin : reset_edge_process
+        wait (test_started);
+        while (test_name != "reset_edge")
+            @(test_name);
+        run_reset_edge();
+        end_test();
     end
 
     initial begin : apb_process
         wait (test_started);
-        if (test_name == "apb") begin
-            run_apb();
-            finish_run();
-        end
+        while (test_name != "apb")
+            @(test_name);
+        run_apb();
+        end_test();
     end
 
     initial begin : murphi_process
         wait (test_started);
-        if (test_name == "murphi") begin
-            run_murphi();
-            finish_run();
-        end
+        while (test_name != "murphi")
+            @(test_name);
+        run_murphi();
+        end_test();
     end
 
     initial begin : random_process
         wait (test_started);
-        if (test_name == "random") begin
-            run_random();
-            finish_run();
-        end
+        while (test_name != "random")
+            @(test_name);
+        run_random();
+        end_test();
     end
 
 endmodule
