@@ -23,7 +23,8 @@ signoff-sources:
 # FULL SIGN-OFF
 # Both levels from the sources to GDS: the base with its spare cells, then the ECO on its routed database.
 # Each gets the sign-off command and the project's own checks of the targets that the command does not
-# measure. Every part runs, and the target fails if any of them fails.
+# measure, and the main bench's reset runs go through both routed netlists at the bench's 1 ps step and at
+# the cell models' 10 ps. Every part runs, and the target fails if any of them fails.
 OWN_CHECKS = check-targets clock-report scan-shift four-state
 # Both levels are judged at the release bars, where nothing may be open and the mutant check counts the
 # main bench alone. SIGNOFF_OPTIONS= gives the working bars, and --record is refused with --release.
@@ -34,6 +35,9 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	echo "=== netlist-bench"; $(MAKE) --no-print-directory netlist-bench || { echo "=== netlist-bench: FAIL"; status=1; }; \
+	echo "=== netlist-bench at 10 ps"; $(MAKE) --no-print-directory netlist-bench NETLIST_BENCH_PRECISION=10ps \
+		NETLIST_BENCH_BUILD=build/netlist_bench_10ps || { echo "=== netlist-bench at 10 ps: FAIL"; status=1; }; \
 	exit $$status
 
 signoff-base: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
