@@ -5,7 +5,7 @@ The project's own proof of the ECO level's routed netlist (eco1-3) against the p
 verdict in release 1.2. With the guard's spare flop named as synthesis names the new register, and with the
 base's or the patched synthesis stages or both as hints, the checker left 15 points unrelated, the data
 inputs of ``apb_prdata`` bits 1, 2, 3, 5, 11, 12 and nine more. The same job proves the base's routed netlist
-of route-15 in 27 s. We settled the question in three ways, recorded below, and found no difference. The
+of route-15 in 27 s. We settled the question in three ways, in the order below, and found no difference. The
 cause of the missing verdict is the scan wiring of the spare flops, not the change. The log lines of each
 run are in tools/excerpts/eco1-equivalence.txt.
 
@@ -15,7 +15,15 @@ was removed in the commit that made ``make equivalence-eco1`` pass.
 Directed bench case
 -------------------
 
-See the section "Refused write read back" below.
+A refused write changes only ``apb_pslverr`` and the guard's own register, so the first question was whether
+any register's read data differs after one. The ECO's ``test=hbm_base`` now makes a second refused
+``HBM_BASE`` write after its first refused case and then reads every register (ID, ``HBM_BASE``, STATUS, the
+four counters, QUEUE_SELECT, and QUEUE_STATUS of five queues), comparing every bit of ``apb_prdata`` and
+``apb_pslverr`` with the reference model, the write's own response included (26 accesses). It passes on the
+patched RTL in Verilator and, four-state, on the ECO's routed netlist (run bench-edges-1, and again in
+``make netlist-bench``), and it fails on the base RTL, which accepts the write (runs/reset_edges.rst, section
+"Refused HBM_BASE write read back"). So no bit of the read data that the bench reaches differs. A bench shows
+this for its own sequence only, which is why the proofs below were still needed.
 
 The checker's own account of the direct proof
 ---------------------------------------------

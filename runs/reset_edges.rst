@@ -146,7 +146,7 @@ Netlist runs
 ``make netlist-bench`` runs ``test=resets`` and ``test=reset_edge`` on the base's netlist and those two and
 ``test=hbm_base`` on the ECO's. On two threads one run of the target took 22.7 s (5.9 s, 2.4 s, 6.2 s, 3.1 s
 and 4.5 s), and over every run of the target made for this record, some at a forced 10 ps step, a single run
-took between 2.3 s and 9.4 s. That is short enough for ``make signoff``, which does not run it yet. It failed as it must on a
+took between 2.3 s and 9.4 s. That is short enough for ``make signoff``, which now runs it at 1 ps and at a forced 10 ps after both levels' sign-offs. It failed as it must on a
 missing netlist and with ``+ready_low_from=1``, and with ``+clock_drift`` at a forced 10 ps step.
 
 Open points
