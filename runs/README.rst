@@ -378,6 +378,16 @@ Young-flag change and release 1.1 (RTL d344615, outline held at release 1.0's):
      - 0 (2 edges at capacity), then 0 (4 edges one track over adjusted capacity)
      - 0
      - 12,102, then 12,258
+   * - eq-open, eq-gates-1 and -2, eq-synth-1, eq-direct-free, eq-direct-2, eq-broken
+     - patched RTL of release 1.2's sources, netlist of eco1-3
+     - the ECO level's equivalence (the checker's account, the gate-to-gate and synthesis steps, the direct
+       proof on copies with free scan data pins, the self-test): no answer at first, then EQUIVALENT in all
+       three proofs
+     - -
+     - -
+     - -
+     - -
+     - -
    * - bench-edges-1
      - bench with clock edges at absolute times and ``test=reset_edge``, routed netlists of both levels
      - ``make bench`` on both levels, ``make netlist-bench`` at 1 ps and 10 ps: every run BENCH PASS
@@ -397,9 +407,11 @@ The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and 
 
 The record of route-15 to map-eco1 is `Spare cells and the first ECO`_.
 
-The record of bench-edges-1 is `Reset edges in the netlist runs`_.
+The record of bench-edges-1 is `Reset edges in the netlist runs`_, and of eq-open to eq-broken `Equivalence of the ECO level`_.
 
 .. _Reset edges in the netlist runs: reset_edges.rst
+
+.. _Equivalence of the ECO level: eco_equivalence.rst
 
 .. _Spare cells and the first ECO: spares_eco.rst
 

@@ -5,10 +5,9 @@ The project's own proof of the ECO level's routed netlist (eco1-3) against the p
 verdict in release 1.2. With the guard's spare flop named as synthesis names the new register, and with the
 base's or the patched synthesis stages or both as hints, the checker left 15 points unrelated, the data
 inputs of ``apb_prdata`` bits 1, 2, 3, 5, 11, 12 and nine more. The same job proves the base's routed netlist
-of route-15 in 27 s. We settled the question in three ways, which ran side by side and are recorded below, and found no
-difference. The
-cause of the missing verdict is the scan wiring of the spare flops, not the change. The log lines of each
-run are in tools/excerpts/eco1-equivalence.txt.
+of route-15 in 27 s. We settled the question in three ways, which ran side by side and are recorded below,
+and found no difference. The cause of the missing verdict is the scan wiring of the spare flops, not the
+change. The log lines of each run are in tools/excerpts/eco1-equivalence.txt.
 
 While the proof failed, signoff/pending held the row ``equivalence_eco1`` with the figure and cause above. It
 was removed in the commit that made ``make equivalence-eco1`` pass.
