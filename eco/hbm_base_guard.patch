@@ -229,10 +229,18 @@ index aa5eb49..a6f34e6 100644
  ----------------------
  
 diff --git a/tb/wasat_voq_tb.sv b/tb/wasat_voq_tb.sv
-index ccad8eb..11f39d3 100644
+index c4e8a7d..4f3ee22 100644
 --- a/tb/wasat_voq_tb.sv
 +++ b/tb/wasat_voq_tb.sv
-@@ -62,6 +62,7 @@ module wasat_voq_tb;
+@@ -13,6 +13,7 @@ module wasat_voq_tb;
+     realtime time_step = 1ps;           // precision of this file, measured at the start
+     bit      clocks_set = 1'b0;         // period, phase and time step known
+     bit      side_done = 1'b0;          // the forked side of a two-sided step has ended
++    int      side_held_queue = -1;      // a queue with bursts held when the forked side reset the core
+     logic    clk_core = 1'b0;
+     logic    pclk = 1'b0;
+     logic    scan_clk = 1'b0;
+@@ -64,6 +65,7 @@ module wasat_voq_tb;
      logic         apb_pslverr;
  
      logic [7:0]   expected_base = 8'h00;
@@ -240,7 +248,7 @@ index ccad8eb..11f39d3 100644
  
      wasat_voq dut (
          .clk_core         (clk_core),
-@@ -112,7 +113,7 @@ module wasat_voq_tb;
+@@ -114,7 +116,7 @@ module wasat_voq_tb;
      voq_hbm_model u_hbm (
          .clk              (clk_core),
          .rst_n            (core_rst_n),
@@ -249,7 +257,7 @@ index ccad8eb..11f39d3 100644
          .hbm_wr_valid     (hbm_wr_valid),
          .hbm_wr_ready     (hbm_wr_ready),
          .hbm_wr_addr      (hbm_wr_addr),
-@@ -353,6 +354,30 @@ module wasat_voq_tb;
+@@ -360,6 +362,30 @@ module wasat_voq_tb;
      longint worst_latency = 0;
      longint last_accept_cycle = 0;
  
@@ -280,7 +288,7 @@ index ccad8eb..11f39d3 100644
      initial begin
          for (int q = 0; q < queue_count; q++) begin
              requested[q] = 0;
-@@ -361,6 +386,8 @@ module wasat_voq_tb;
+@@ -368,6 +394,8 @@ module wasat_voq_tb;
              for (int i = 0; i < 4; i++)
                  return_ring[q][i] = 0;
          end
@@ -289,7 +297,7 @@ index ccad8eb..11f39d3 100644
          ingress_beat = '{queue: 0, bytes: 0, data: '0, eop: 1'b0};
      end
  
-@@ -624,6 +651,8 @@ module wasat_voq_tb;
+@@ -631,6 +659,8 @@ module wasat_voq_tb;
      function automatic void take_hbm_write();
          int queue = hbm_wr_addr[19:14];
          longint index;
@@ -298,7 +306,7 @@ index ccad8eb..11f39d3 100644
          if (queue >= NUM_QUEUES)
              return;
          index = model.find_cell(queue, spill_cursor[queue], hbm_wr_data);
-@@ -639,6 +668,27 @@ module wasat_voq_tb;
+@@ -646,6 +676,27 @@ module wasat_voq_tb;
          spill_cursor[queue] = int'(index) + 1;
      endfunction
  
@@ -326,7 +334,7 @@ index ccad8eb..11f39d3 100644
      function automatic void take_hbm_return();
          bit [28:0] key = {hbm_return_addr, hbm_rd_last};
          if (spill_cell.exists(key)) begin
-@@ -658,6 +708,8 @@ module wasat_voq_tb;
+@@ -665,6 +716,8 @@ module wasat_voq_tb;
                  return_ring[q][i] = 0;
          end
          spill_cell.delete();
@@ -335,7 +343,7 @@ index ccad8eb..11f39d3 100644
          ingress_fifo.delete();
          egress_fifo.delete();
          request_offered = 1'b0;
-@@ -690,6 +742,15 @@ module wasat_voq_tb;
+@@ -697,6 +750,15 @@ module wasat_voq_tb;
                  take_beat();
                  ingress_offered = 1'b0;
              end
@@ -351,7 +359,7 @@ index ccad8eb..11f39d3 100644
              if (hbm_wr_valid === 1'b1 && hbm_wr_ready)
                  take_hbm_write();
              if (hbm_rd_valid && hbm_rd_ready === 1'b1)
-@@ -887,16 +948,77 @@ module wasat_voq_tb;
+@@ -894,16 +956,77 @@ module wasat_voq_tb;
          completed = apb_result_completed;
      endtask
  
@@ -433,7 +441,7 @@ index ccad8eb..11f39d3 100644
      endtask
  
      task automatic reg_read(logic [11:0] address, output logic [31:0] value);
-@@ -1547,16 +1669,26 @@ module wasat_voq_tb;
+@@ -1554,19 +1677,30 @@ module wasat_voq_tb;
          bit error_after;
          bit completed_after;
          realtime fraction = (scenario.next() % 9800 + 100) * 1ps;
@@ -441,16 +449,20 @@ index ccad8eb..11f39d3 100644
 +        int held_queue = -1;
  
 +        // A write that meets held bursts is refused before the reset, or never taken
+         side_done = 1'b0;
          fork
-             apb_access(write, REG_HBM_BASE, {24'd0, new_base}, value, error, completed);
              begin
                  @(posedge pclk);
                  repeat (offset) @(posedge pclk);
                  #(fraction);
-+                held_queue = surely_held_queue(start);
++                side_held_queue = surely_held_queue(start);
                  reset_pulse(kind != 1, kind != 0);
+                 side_done = 1'b1;
              end
-         join
+         join_none
+         apb_access(write, REG_HBM_BASE, {24'd0, new_base}, value, error, completed);
+         wait (side_done);
++        held_queue = side_held_queue;
 +        if (kind == 1 && held_queue >= 0)
 +            held_queue = surely_held_queue(start);
 +
@@ -460,7 +472,7 @@ index ccad8eb..11f39d3 100644
  
          if (kind == 0 && !completed)
              report_error($sformatf("APB access did not complete across a core reset at pclk cycle %0d", offset));
-@@ -1575,6 +1707,10 @@ module wasat_voq_tb;
+@@ -1585,6 +1719,10 @@ module wasat_voq_tb;
          else if (kind == 2) begin
              if (after !== 32'd0)
                  report_error($sformatf("HBM_BASE is 0x%08h after both resets", after));
@@ -471,7 +483,7 @@ index ccad8eb..11f39d3 100644
          end else if (write && completed && !error) begin
              if (after !== {24'd0, new_base})
                  report_error($sformatf("HBM_BASE is 0x%08h after a completed write of 0x%02h and reset kind %0d at pclk cycle %0d",
-@@ -2209,6 +2345,330 @@ module wasat_voq_tb;
+@@ -2227,6 +2365,331 @@ module wasat_voq_tb;
          end
      endtask
  
@@ -653,19 +665,20 @@ index ccad8eb..11f39d3 100644
 +            at_new = bursts_at_base[new_base];
 +
 +            @(posedge pclk);
++            side_done = 1'b0;
 +            fork
 +                begin
 +                    repeat (2) @(posedge pclk);
 +                    reg_write(REG_HBM_BASE, {24'd0, new_base});
++                    side_done = 1'b1;
 +                end
-+                begin
-+                    wait_cycles(offset);
-+                    if (read_sweep)
-+                        request_all(queue);
-+                    else
-+                        send_cells(queue, 6);
-+                end
-+            join
++            join_none
++            wait_cycles(offset);
++            if (read_sweep)
++                request_all(queue);
++            else
++                send_cells(queue, 6);
++            wait (side_done);
 +            outcomes = {outcomes, base_write_error ? "R" : "A"};
 +            rules = {rules, (base_write_rule == BASE_REFUSED) ? "R" : (base_write_rule == BASE_ACCEPTED) ? "A" : "-"};
 +            refused += base_write_error;
@@ -802,7 +815,7 @@ index ccad8eb..11f39d3 100644
      // MAIN
      // Each test has its own process, which keeps each compiled process small. +test=NAME,NAME plays several
      // tests in one run, each from its own power-up, in the order given and each at most once. A process
-@@ -2234,7 +2694,7 @@ module wasat_voq_tb;
+@@ -2252,7 +2715,7 @@ module wasat_voq_tb;
          for (int i = 0; i <= names.len(); i++) begin
              if (i == names.len() || names[i] == ",") begin
                  if (!(name inside {"workload", "tail", "region_full", "miss", "resets", "reset_edge", "apb", "murphi",
@@ -811,7 +824,7 @@ index ccad8eb..11f39d3 100644
                      report_error($sformatf("unknown test %s", name));
                      finish_run();
                  end
-@@ -2322,4 +2782,12 @@ module wasat_voq_tb;
+@@ -2340,4 +2803,12 @@ module wasat_voq_tb;
          end_test();
      end
  

@@ -149,6 +149,25 @@ and 4.5 s), and over every run of the target made for this record, some at a for
 took between 2.3 s and 9.4 s. That is short enough for ``make signoff``, which now runs it at 1 ps and at a forced 10 ps after both levels' sign-offs. It failed as it must on a
 missing netlist and with ``+ready_low_from=1``, and with ``+clock_drift`` at a forced 10 ps step.
 
+The sign-off's build of the bench
+--------------------------------
+
+The first sign-off of the sources with this bench (both levels, run src-13a) failed in its bench and mutant
+checks before any run, in the C++ compile of the Verilated bench::
+
+    Vbench___024root__1.cpp:4932:79: error: '__Vfork_2__sync' was not declared in this scope
+
+Sign-off builds the bench with ``--output-split-cfuncs 1000``, and Verilator then put the declaration of a
+fork's join counter and its use into two split functions of the test process. Which fork it hits depends on
+where the split falls: after the two clocks' fork was taken out it hit the older fork of the core reset
+access. The bench now has no ``fork ... join``: the clocks run in two ``initial`` processes, and each step with
+two sides forks the reset side with ``join_none``, runs the access in the calling process and then waits for a
+flag (``side_done``). The ECO's patch makes the same change to its fork in ``test=hbm_base``. The sign-off's
+own build command then compiled both levels' benches, and the sources' sign-off of both levels (run src-13b)
+passed bench, mutants and coverage: 16 of 16 bench items, the main bench alone catching 26 of 30 mutants and
+18 of 20 in control logic, line and branch coverage 99.5%. ``make netlist-bench`` at 1 ps and 10 ps and its
+two self-tests (``+clock_drift`` at 10 ps, ``+ready_low_from=1``) gave the same results as before.
+
 Open points
 -----------
 

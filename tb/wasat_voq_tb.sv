@@ -11,6 +11,8 @@ module wasat_voq_tb;
     realtime core_low = 0.471ns;
     realtime pclk_phase = 0.0ns;
     realtime time_step = 1ps;           // precision of this file, measured at the start
+    bit      clocks_set = 1'b0;         // period, phase and time step known
+    bit      side_done = 1'b0;          // the forked side of a two-sided step has ended
     logic    clk_core = 1'b0;
     logic    pclk = 1'b0;
     logic    scan_clk = 1'b0;
@@ -253,10 +255,15 @@ module wasat_voq_tb;
         pclk_phase = (phase_source.next() % 10000) * 1ps;
         measure_time_step();
         note($sformatf("pclk starts at %.3f ns, time step %.0f ps", pclk_phase / 1ns, time_step / 1ps));
-        fork
-            core_clock();
-            apb_clock();
-        join
+        clocks_set = 1'b1;
+        core_clock();
+    end
+
+    // Each clock has a process of its own. A fork of the two in one process broke Verilator's build when it
+    // splits functions across files, as sign-off builds the bench.
+    initial begin
+        wait (clocks_set);
+        apb_clock();
     end
 
     initial forever #5ns scan_clk = ~scan_clk;
@@ -1548,15 +1555,18 @@ module wasat_voq_tb;
         bit completed_after;
         realtime fraction = (scenario.next() % 9800 + 100) * 1ps;
 
+        side_done = 1'b0;
         fork
-            apb_access(write, REG_HBM_BASE, {24'd0, new_base}, value, error, completed);
             begin
                 @(posedge pclk);
                 repeat (offset) @(posedge pclk);
                 #(fraction);
                 reset_pulse(kind != 1, kind != 0);
+                side_done = 1'b1;
             end
-        join
+        join_none
+        apb_access(write, REG_HBM_BASE, {24'd0, new_base}, value, error, completed);
+        wait (side_done);
 
         if (kind == 0 && !completed)
             report_error($sformatf("APB access did not complete across a core reset at pclk cycle %0d", offset));
@@ -1624,19 +1634,24 @@ module wasat_voq_tb;
         wait_bursts(bursts, "after the core reset");
 
         // An access made while the core is in reset ends with pslverr
+        side_done = 1'b0;
         fork
-            reset_pulse(1'b1, 1'b0, 200ns);
             begin
-                logic [31:0] value;
-                bit error;
-                bit completed;
-                #(60ns);
-                apb_access(1'b0, REG_ID, 32'd0, value, error, completed);
-                if (!completed || !error || core_rst_n)
-                    report_error($sformatf("APB read of ID inside a core reset: completed %b pslverr %b, core reset over %b",
-                                           completed, error, core_rst_n));
+                reset_pulse(1'b1, 1'b0, 200ns);
+                side_done = 1'b1;
             end
-        join
+        join_none
+        begin
+            logic [31:0] value;
+            bit error;
+            bit completed;
+            #(60ns);
+            apb_access(1'b0, REG_ID, 32'd0, value, error, completed);
+            if (!completed || !error || core_rst_n)
+                report_error($sformatf("APB read of ID inside a core reset: completed %b pslverr %b, core reset over %b",
+                                       completed, error, core_rst_n));
+        end
+        wait (side_done);
         wait_cycles(100);
 
         // APB RESET ALONE in mid-traffic, in each phase of an access
@@ -1644,15 +1659,18 @@ module wasat_voq_tb;
             logic [31:0] unused;
             bit error;
             bit completed;
+            side_done = 1'b0;
             fork
-                apb_access(offset % 2, REG_QUEUE_SELECT, offset, unused, error, completed);
                 begin
                     @(posedge pclk);
                     repeat (offset) @(posedge pclk);
                     #((scenario.next() % 9800 + 100) * 1ps);
                     reset_pulse(1'b0, 1'b1);
+                    side_done = 1'b1;
                 end
-            join
+            join_none
+            apb_access(offset % 2, REG_QUEUE_SELECT, offset, unused, error, completed);
+            wait (side_done);
             access_after_reset(1);
         end
         bursts = u_hbm.bursts_written;
