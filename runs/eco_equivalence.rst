@@ -106,7 +106,10 @@ verdict proves the design once the scan data pins no longer rest on registers wi
 only if all three do (runs eq-gates-2, eq-synth-1 and eq-direct-2 were made by it, 8.6 minutes with the
 ECO's own rebuild). ``make equivalence-eco1-selftest`` makes the broken copy and passes only if step 2
 fails it with a difference (run eq-broken). ``flow/proof_copy.py`` writes the copies and stops if the
-number of joined pins differs from the number of scan flops, or if an instance is lost.
+number of joined pins differs from the number of scan flops, if a ``scan_out`` bit keeps a driver, or if an
+instance is lost. It was seen to stop on a copy of the routed netlist with one scan flop's SI pin taken off
+("11744 scan data pins joined, but the netlist has 11745 scan flops") and on a synthesis netlist with one
+``scan_out`` tie moved to another net ("tie cells 23").
 
 What the proof leaves out
 -------------------------
