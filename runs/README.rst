@@ -8,7 +8,7 @@ SRAMs add 12,449 um2. A dash is a figure that the stage does not produce yet.
 The layout tools run at ``NUM_CORES`` threads, 4 by default. Routes route-11 to route-14, the flow of
 signoff-7 and handoff-2 ran at 8, and repeat-1, handoff-1r and the release runs signoff-9 and handoff-3 at the
 default 4. Route-15 ran at 8, and the ECO's runs and the release 1.2 runs signoff-11, eco1-s3, handoff-4
-and eco1-r1 at 4. The thread counts of the runs before route-11 and of handoff-1 were not recorded. Repeat-1 rebuilt
+and eco1-r1 at 4, as did the release 1.3 runs rel-13 and handoff-5. The thread counts of the runs before route-11 and of handoff-1 were not recorded. Repeat-1 rebuilt
 signoff-7's layout at 4 threads byte for byte, so the layout does not depend on the count. The sign-off
 command chooses its own parallelism.
 
@@ -378,6 +378,33 @@ Young-flag change and release 1.1 (RTL d344615, outline held at release 1.0's):
      - 0 (2 edges at capacity), then 0 (4 edges one track over adjusted capacity)
      - 0
      - 12,102, then 12,258
+   * - src-13a, src-13b
+     - sources of both levels with the new bench, before and after the forks were taken out
+     - sign-off of the sources: the bench would not build in the sign-off's split build (src-13a); then
+       bench, mutants (26 of 30, 18 of 20) and coverage (99.5%) pass at both levels (src-13b)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ci-13
+     - fresh clone of release 1.3 (4733d0c), empty HOME
+     - ``bash .ci/run``: 9 of 9 steps pass, 19 min
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rel-13 (signoff-12, eco1-s4), handoff-5
+     - clean clone of release 1.3 (4733d0c) at 4 threads; route-15 and eco1-3 rebuilt byte for byte
+     - ``make signoff`` exits 0 in 134 min: both levels SIGNOFF PASS at the release bars, every own check
+       passes, the ECO's three proofs EQUIVALENT, the netlist bench passes at 1 ps and 10 ps; ``make handoff``
+       (all 19 checksums equal to handoff-4)
+     - +34.9 (ECO), +35.7 (base)
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 12,258
    * - eq-open, eq-gates-1 and -2, eq-synth-1, eq-direct-free, eq-direct-2, eq-broken
      - patched RTL of release 1.2's sources, netlist of eco1-3
      - the ECO level's equivalence (the checker's account, the gate-to-gate and synthesis steps, the direct
@@ -407,7 +434,8 @@ The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and 
 
 The record of route-15 to map-eco1 is `Spare cells and the first ECO`_.
 
-The record of bench-edges-1 is `Reset edges in the netlist runs`_, and of eq-open to eq-broken `Equivalence of the ECO level`_.
+The record of bench-edges-1 and src-13a/b is `Reset edges in the netlist runs`_, of eq-open to eq-broken
+`Equivalence of the ECO level`_, and of ci-13, rel-13 and handoff-5 `Releases`_.
 
 .. _Reset edges in the netlist runs: reset_edges.rst
 

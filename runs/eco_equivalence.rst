@@ -31,13 +31,7 @@ The checker's own account of the direct proof
 We reran the release's direct job (run eq-open, the same inputs as the clean clone's, 4 threads) with the
 checker's command that writes what stays open, with the default budget of an hour. It ran for 11 minutes and
 reported that all 49,604 goals are proved once the lemmas it had guessed are taken as true, so that nothing
-is open among the compare points:
-
-.. code-block:: text
-
-   A B, step: storage cells of B with no partner, in no map or inv line: scan_lockup_latch, spare_0_0_flop_1, ...
-     49604 of 49604 goals proved
-   proved, with all lemmas taken as true: nothing is open
+is open among the compare points. Its lines are in tools/excerpts/eco1-equivalence.txt.
 
 So the 15 points are not a difference that the checker found, and what it could not do is prove its own
 relation between the two designs' registers. The registers that it names as outside every relation are the

@@ -29,6 +29,89 @@ with an empty build folder, and its hand-off views are built on that clone.
      - ECO level eco1: eco1-3 on the base route-15
      - signoff-11 (base) and eco1-r1 (ECO), SIGNOFF PASS
      - handoff-4
+   * - 1.3
+     - 4733d0c
+     - as release 1.2
+     - signoff-12 (base) and eco1-s4 (ECO), SIGNOFF PASS, both in one ``make signoff`` that exits 0
+     - handoff-5
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 4733d0c. It changes no RTL, constraint or layout step, so the released layout is
+release 1.2's (eco1-3 on the base route-15). It closes the two items that kept ``make signoff`` from ending
+clean in release 1.2: the ECO level's own equivalence proof, which had no verdict, and the four-state
+netlist runs' ``ready high at edge 2 of core reset``. The runs are recorded in `Equivalence of the ECO level
+<eco_equivalence.rst>`_ and `Reset edges in the netlist runs <reset_edges.rst>`_.
+
+Reproduction on a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We cloned 4733d0c with an empty build folder and ran ``make signoff`` with no options (4 threads), in
+134 minutes with exit status 0 (run rel-13). It rebuilt both levels byte for byte equal to the
+working build of the same commit: the base's DEF, GDS and netlist (route-15) and the ECO's (eco1-3).
+
+- The base gives SIGNOFF PASS at the release bars (run signoff-12): 29 checks passed and 5 not applicable,
+  in 3,439 s. The main bench alone catches 26 of 30 mutants and 18 of 20 in control logic.
+- The ECO level gives SIGNOFF PASS at the release bars (run eco1-s4): 30 checks passed, the frozen check among them with
+  no cell added, removed, moved or resized, and 4 not applicable, in 3,581 s. Setup is +34.9 ps at SS and
+  hold +5.3 ps at FF, as in release 1.2, and the main bench alone again catches 26 of 30 and 18 of 20.
+- The own checks pass at both levels: targets, the clock report at SS and FF, the scan shift and the
+  four-state simulation, and at the ECO level the three equivalence proofs (all EQUIVALENT).
+- ``make netlist-bench`` passes the reset runs on both routed netlists and ``test=hbm_base`` on the ECO's,
+  at 1 ps and at a forced 10 ps.
+
+``make handoff`` on the same clone (run handoff-5) built every view from the ECO level's signed-off database
+in 87 s. All 19 checksums equal release 1.2's (handoff-4), and the model checks of both modes pass.
+
+CI (``bash .ci/run`` with an empty HOME) passed all 9 steps on a fresh clone of 4733d0c in 19 minutes (run
+ci-13). The lines of the two sign-offs, the own checks and the hand-off are in runs/excerpts/ (signoff-12.txt,
+own-checks-signoff-12.txt, eco1-s4.txt, own-checks-eco1-s4.txt and handoff-5.txt).
+
+Closed
+~~~~~~
+
+- The ECO level's equivalence. A directed bench case reads every register after a refused ``HBM_BASE``
+  write and compares every bit with the model, on the patched RTL and the ECO's netlist. The checker's own
+  account of the release 1.2 proof proves all 49,604 goals under its lemmas, and names the spare flops and
+  the lockup latch, which feed scan data pins, as storage outside every relation. With every scan data pin
+  joined to a free input in proof copies, the routed netlist is EQUIVALENT to the patched synthesis
+  register by register, that synthesis to the patched RTL, and the routed netlist directly to the patched
+  RTL. ``make equivalence-eco1`` runs all three, and its self-test fails a copy with one gate changed.
+- The netlist runs' reset failure was the bench's. At the cell models' 10 ps step, which the bench files
+  inherited, its clock ran at 940 ps and drifted 1 ps a cycle from the nominal phase that placed the
+  resets, so a core reset fell on a clock edge. Clock edges are now placed at absolute times, resets are
+  kept 50 ps from the actual edges, and each reset edge is measured against them. The interface note gives
+  each core port for a reset that falls at a clock edge, counted from edge R, the first edge at which every
+  register sees it, and ``test=reset_edge`` checks it on the RTL and both routed netlists. No design fault
+  was found, and no RTL changed.
+- The bench has no ``fork ... join`` any more. The sign-off's split build of the bench had put a fork's join
+  counter and its use into two functions (run src-13a).
+- The README is short, the histories are in this record, and the congestion map is drawn on the released
+  layout (run map-eco1).
+
+Open
+~~~~
+
+- Route-15's last global route leaves four gcell edges one track over the router's adjusted capacity, none
+  short of free tracks. Detailed routing has no violations, and the sign-off's routing checks pass.
+- Every netlist run is zero-delay, so edge R - 1 of the interface note, where a reset that falls within one
+  period of an edge may reach only some registers, rests on the reset path's 941 ps bound and is not
+  simulated. A reset release near a clock edge and ``presetn`` near a ``pclk`` edge are not tried. The
+  clock-gating bench keeps the old clock generator, and runs only in Verilator at 1 ps.
+- ``test=reset_edge`` shares a bench run with ``test=resets``, because the ECO level's bench already has the
+  twelve runs that the sign-off allows.
+- Why the equivalence checker's relation search fails when scan data pins rest on the ECO netlist's spare
+  flops, and not on the base's, which are wired the same way, is not known.
+- From earlier releases: the ECO's route touched 12 nets beyond those of the change, the mutant survivors
+  27, 104 and 106, and the design is over the planned 50,000 cells.
+
+Process slips
+~~~~~~~~~~~~~
+
+- The first sign-off of the sources with the new bench (src-13a) failed to build it, which a run of the
+  project's own bench target had not shown, since that target does not split functions.
+
 
 Release 1.2
 -----------
