@@ -1,5 +1,11 @@
 # CLOCKS
-create_clock -name clk_core -period 941 [get_ports clk_core]
+# clk_core's period in ps is the grade's, CLK_CORE_PERIOD from the environment: 941 for the base (1.0625 GHz)
+# and 888 for the 1.125 GHz grade. The scan budget and the asynchronous bounds below follow it.
+set clk_core_period 941
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+    set clk_core_period $::env(CLK_CORE_PERIOD)
+}
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -70,9 +76,9 @@ set_output_delay -min 0 {*}$apb $apb_out
 # Timed against clk_core at 40% of its period. The APB chain's pclk end is then a crossing, bounded below.
 set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
-set_input_delay -max [expr {0.4 * 941}] {*}$core $scan_in
+set_input_delay -max [expr {0.4 * $clk_core_period}] {*}$core $scan_in
 set_input_delay -min 0 {*}$core $scan_in
-set_output_delay -max [expr {0.4 * 941}] {*}$core $scan_out
+set_output_delay -max [expr {0.4 * $clk_core_period}] {*}$core $scan_out
 set_output_delay -min 0 {*}$core $scan_out
 
 # RESETS
@@ -80,16 +86,16 @@ set_output_delay -min 0 {*}$core $scan_out
 set_input_delay 0 {*}$core [get_ports core_rst_n]
 set_input_delay 0 {*}$apb [get_ports presetn]
 # Asynchronous inputs: the bound holds the wire to the first synchronizer stage within one core period.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # Asynchronous inputs: hold is not timed, the bound above stays.
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 
 # APB AND CORE CROSSINGS
 # The APB handshake crosses by four-phase request and acknowledge through two-flop synchronizers,
 # with its data held. The bound keeps request and data within one core period of each other.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # Synchronized crossing from the core to the APB side, bounded as the other way.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # Hold has no meaning between asynchronous clocks; the bounds above stay.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # Hold has no meaning between asynchronous clocks; the bounds above stay.

@@ -1,4 +1,9 @@
 # CLOCKS
+# The asynchronous bound below is one clk_core period of the grade (see the functional SDC).
+set clk_core_period 941
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+    set clk_core_period $::env(CLK_CORE_PERIOD)
+}
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -40,5 +45,5 @@ set_output_delay -min 0 {*}$shift [all_outputs]
 # Asynchronous inputs: the same bound as in the functional mode holds the wire to the first
 # synchronizer stage within one core period, since the wires do not change with the mode.
 set_input_delay 0 {*}$shift [get_ports {core_rst_n presetn}]
-set_max_delay 941 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
