@@ -9,6 +9,15 @@ DESIGN_JSON ?= $(PROJECT_ROOT)/designs/$(DESIGN).json
 RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null))
 
+FLOW_CONFIG ?= $(PROJECT_ROOT)/flow/config.mk
+
+# The 1.125 GHz grade sets CLK_CORE_PERIOD (ps), which the constraints read from the environment at every
+# step. It is part of every stage's settings, so a build folder never mixes two periods.
+ifdef CLK_CORE_PERIOD
+export CLK_CORE_PERIOD
+endif
+PERIOD_SETTING = $(if $(CLK_CORE_PERIOD), clk_core $(CLK_CORE_PERIOD) ps)
+
 include $(PROJECT_ROOT)/tools/tools.mk
 
 # SLOW CORNER
@@ -23,7 +32,7 @@ SLOW_LIBS = $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx*_ASAP7* DLLx*_ASAP7* ICG*
 RESULTS = $(BUILD)/orfs/results/asap7/$(DESIGN)/base
 STAMPS = $(BUILD)/stamps
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(BUILD)/orfs NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_FILES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
@@ -37,36 +46,38 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
-FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl \
+# A grade's own settings file includes flow/config.mk and is hashed beside it.
+GRADE_CONFIG = $(filter-out $(PROJECT_ROOT)/flow/config.mk,$(FLOW_CONFIG))
+FLOORPLAN_INPUTS = $(GRADE_CONFIG) $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl \
 	flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/clock_cells.tcl constraints/func.sdc)
-PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/post_global_place.tcl flow/spares.tcl \
+PLACE_INPUTS = $(GRADE_CONFIG) $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/post_global_place.tcl flow/spares.tcl \
 	flow/clock_branch.tcl flow/scan_stitch.tcl)
-CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl \
+CTS_INPUTS = $(GRADE_CONFIG) $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl \
 	flow/post_cts.tcl constraints/func.sdc constraints/shift.sdc)
-ROUTE_INPUTS = $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/fastroute.tcl $(PROJECT_ROOT)/flow/pre_global_route.tcl \
+ROUTE_INPUTS = $(GRADE_CONFIG) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/fastroute.tcl $(PROJECT_ROOT)/flow/pre_global_route.tcl \
 	$(PROJECT_ROOT)/flow/post_route.tcl
-FINISH_INPUTS = $(PROJECT_ROOT)/flow/config.mk
+FINISH_INPUTS = $(GRADE_CONFIG) $(PROJECT_ROOT)/flow/config.mk
 
 .PHONY: FORCE
 FORCE:
 
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/func.sdc,$(SLOW_LIBS))
+	$(call stamp,$@,$(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/func.sdc,$(SLOW_LIBS)$(PERIOD_SETTING))
 
 $(STAMPS)/floorplan.sum: $(BUILD)/synth.v FORCE
-	$(call stamp,$@,$(BUILD)/synth.v $(FLOORPLAN_INPUTS),$(DONT_USE_CELLS))
+	$(call stamp,$@,$(BUILD)/synth.v $(FLOORPLAN_INPUTS),$(DONT_USE_CELLS)$(PERIOD_SETTING))
 
 $(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$@,$(RESULTS)/2_floorplan.odb $(PLACE_INPUTS),$(DONT_USE_CELLS))
+	$(call stamp,$@,$(RESULTS)/2_floorplan.odb $(PLACE_INPUTS),$(DONT_USE_CELLS)$(PERIOD_SETTING))
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$@,$(RESULTS)/3_place.odb $(CTS_INPUTS),$(DONT_USE_CELLS))
+	$(call stamp,$@,$(RESULTS)/3_place.odb $(CTS_INPUTS),$(DONT_USE_CELLS)$(PERIOD_SETTING))
 
 $(STAMPS)/route.sum: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$@,$(RESULTS)/4_cts.odb $(ROUTE_INPUTS),$(DONT_USE_CELLS))
+	$(call stamp,$@,$(RESULTS)/4_cts.odb $(ROUTE_INPUTS),$(DONT_USE_CELLS)$(PERIOD_SETTING))
 
 $(STAMPS)/finish.sum: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,$(RESULTS)/5_route.odb $(FINISH_INPUTS),$(DONT_USE_CELLS))
+	$(call stamp,$@,$(RESULTS)/5_route.odb $(FINISH_INPUTS),$(DONT_USE_CELLS)$(PERIOD_SETTING))
 
 # SYNTHESIS
 .PHONY: synth
