@@ -13,6 +13,7 @@ include tb/bench.mk
 include tb/gating.mk
 include murphi/model.mk
 include flow/eco1.mk
+include flow/fast.mk
 
 # SIGN-OFF OF THE SOURCES
 # The run that CI makes on every landing: the lock, design.json, the bench runs, the mutants and coverage.
