@@ -9,6 +9,7 @@ include scripts/targets.mk
 include scripts/clock.mk
 include scripts/handoff.mk
 include scripts/latency.mk
+include scripts/lef.mk
 include tb/bench.mk
 include tb/gating.mk
 include murphi/model.mk
