@@ -17,8 +17,8 @@ Clocks and resets
      - Kind
      - Description
    * - ``clk_core``
-     - clock, 941 ps
-     - Every port except APB and scan is timed on its rising edge.
+     - clock, 941 or 888 ps
+     - Every port except APB and scan is timed on its rising edge. The period is the speed grade's (below).
    * - ``pclk``
      - clock, 10 ns
      - APB clock, asynchronous to ``clk_core``.
@@ -37,6 +37,27 @@ Clocks and resets
    * - ``scan_en``
      - static
      - Low in functional mode, high in scan shift.
+
+The slice is built at two speed grades, which differ in the period of ``clk_core``. Each period is the inverse
+of the grade's frequency rounded down to the picosecond. Where a figure of this note follows from the period,
+it is given for each grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Frequency
+     - ``clk_core`` period
+   * - ``wasat_voq`` and its ECO level ``wasat_voq_eco1``
+     - 1.0625 GHz
+     - 941 ps
+   * - ``wasat_voq_fast``
+     - 1.125 GHz
+     - 888 ps
+
+The timing constraints bound the paths from ``core_rst_n`` and ``presetn`` to their first synchronizer stage,
+and the paths of the APB handshake between ``pclk`` and ``clk_core``, to one ``clk_core`` period: 941 ps, or
+888 ps in ``wasat_voq_fast``.
 
 Cells and queues
 ----------------
@@ -249,8 +270,19 @@ Requests hold their fields until taken. Each request returns two beats, the olde
 ``hbm_rd_last`` on the second. The two beats of one burst are not interleaved with beats of another burst,
 but bursts may return in any order. A read that is issued after the last beat of a write to the same address
 was taken returns that write's data. A queue has at most two reads outstanding, so at most 128 are
-outstanding in all. The throughput figures below assume a read latency of at most 96 cycles from request to
-first beat.
+outstanding in all. The throughput figures below assume a read latency L from request to first beat of at
+most 90.3 ns. The HBM stacks' access time is fixed in nanoseconds, so L in ``clk_core`` cycles depends on the
+grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``
+     - L
+   * - 941 ps
+     - 96 cycles (90.3 ns)
+   * - 888 ps
+     - 102 cycles (90.3 / 0.888 = 101.7, rounded up)
 
 The slice reads a burst only after its write has completed, and writes a burst number again only after the
 read of its previous contents has been issued and its data returned. The controller may keep
@@ -446,7 +478,29 @@ Resets
 
 Each reset must be held low for at least 40 ns, with ``clk_core`` and ``pclk`` running. That covers the
 two-flop release synchronizers, the clock-gate enable registers' one-edge lag and three ``pclk`` cycles, so
-that every gate is open while the core reset is held and the APB side sees it.
+that every gate is open while the core reset is held and the APB side sees it. On the core side, edge R
+(below) is at most the second ``clk_core`` edge after the fall, and the gated registers take the reset one
+edge later, once the enable registers have opened their gates. That is at most three periods. The APB side
+needs three ``pclk`` cycles. Even added together, both fit in 40 ns at either grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - At 941 ps
+     - At 888 ps
+   * - Core side, three ``clk_core`` periods
+     - 2.8 ns
+     - 2.7 ns
+   * - APB side, three ``pclk`` cycles
+     - 30 ns
+     - 30 ns
+   * - Sum, against 40 ns
+     - 32.8 ns
+     - 32.7 ns
+   * - 40 ns in ``clk_core`` periods
+     - 42.5
+     - 45.0
 
 **Core reset alone.** Every queue becomes empty: the cells and partial cells that the slice held, and all
 pointers of the HBM regions, are lost. The HBM controller, the packet processor and the egress scheduler are
@@ -469,11 +523,11 @@ may not have taken effect, since the core can take it just before the reset; sof
 
 **Core reset at a clock edge.** ``core_rst_n`` sets both flops of the core synchronizer at once, and their
 output resets the logic at the next ``clk_core`` edge. Every path from ``core_rst_n`` through the
-synchronizer's set is bounded to 941 ps, one period, in the timing constraints. A fall at least one period
-before an edge is therefore seen by every register at that edge. A fall closer to an edge, or at it, may be
-seen there by some registers and only at the next edge by the others, so edge R is the first or the second
-edge after the fall, and at edge R - 1 the logic may be partly reset. No port accepts a transfer while the
-logic behind it is in reset, which gives the outputs below.
+synchronizer's set is bounded to one period in the timing constraints. A fall at least one period before an
+edge is therefore seen by every register at that edge. A fall closer to an edge, or at it, may be seen there
+by some registers and only at the next edge by the others, so edge R is the first or the second edge after the
+fall, and at edge R - 1 the logic may be partly reset. No port accepts a transfer while the logic behind it is
+in reset, which gives the outputs below.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +561,8 @@ The two resets count as together when both are low for at least 40 ns at the sam
 Rates
 -----
 
-With the HBM controller keeping its ready inputs high and returning reads within 96 cycles:
+These rates are counted in ``clk_core`` cycles and hold at both grades. They assume that the HBM controller
+keeps its ready inputs high and returns every read within L cycles (HBM read port):
 
 - The ingress port takes at least four beats in every five cycles, sustained, for any mix of queues and beat
   sizes: queues in turn, queues of one residue mod 4, and one queue at four beats in five cycles whose cells
@@ -516,11 +571,32 @@ With the HBM controller keeping its ready inputs high and returning reads within
   in turn that have cells in the slice or in HBM. A refill read needs two free head slots, so the read of a
   queue's cells 2j and 2j + 1 is issued only once cell 2j - 3 has left, and it must return before the
   queue's next requests reach cell 2j, three turns later. With N queues in turn that needs 3N cycles to
-  cover the read latency and the slice's own pipeline, up to 111 cycles, so N is at least 37.
+  cover the read latency and the slice's own pipeline of up to 15 cycles, so 3N >= L + 15 (table below).
 - With fewer queues in turn, requests wait for their reads and miss. A miss returns nothing in its own slot
   and later takes a slot in which no request is taken, so every miss costs one cell of throughput. Sixteen
   queues of one residue mod 4, each with its cells in HBM, get at most 500 cells per 1,000 cycles.
 - A head-cache hit returns in 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At 941 ps
+     - At 888 ps
+   * - Read loop, L + 15
+     - 96 + 15 = 111 cycles (104.5 ns)
+     - 102 + 15 = 117 cycles (103.9 ns)
+   * - Least queues in turn for one cell a cycle, (L + 15) / 3
+     - 37
+     - 39
+   * - 40 queues in turn, as specified
+     - 3N = 120 cycles, 9 to spare
+     - 3N = 120 cycles, 3 to spare
+   * - Head-cache hit
+     - 4 cycles (3.8 ns)
+     - 4 cycles (3.6 ns)
+
+The specified 40 queues in turn therefore give one cell a cycle at both grades.
 
 Scan
 ----
