@@ -288,3 +288,87 @@ The patched bench also reported two weaknesses of the note, which stand as writt
 earlier request waits on a stalled ``hbm_rd_req_*`` port carries the old base although its request appears
 after an accepted write (no run writes ``HBM_BASE`` with that port stalled), and a write in the first four
 ``pclk`` cycles after a core reset fails with PSLVERR for the reset, which software cannot tell from a refusal.
+
+Review of the 1.125 GHz speed grade
+-----------------------------------
+
+The speed grade ``wasat_voq_fast`` (``clk_core`` at 888 ps) changes the plan's budgets, so it had the same
+review. The reader had only the requirements and the plan with its speed-grade section, and reported five
+serious and six minor faults. Two of them were not faults once checked against the released figures, and
+stand with the reason. The rows keep the review's own numbers, so S1 to S4 here are not those of the first
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The grade builds new leaf trees and may use useful skew, so its port clock latencies move. If the HBM
+       write registers moved from about 270 to 290 ps at SS and the top level kept the released latencies,
+       the HBM controller would get 452 ps instead of 470.
+     - serious
+     - Port registers take no useful skew, and their latencies are reported against the released per-port
+       table at SS and FF. The LEF abstract is written again and must equal the released one. The whole
+       hand-off set is built from the grade's database.
+     - ``make handoff-fast``, ``make port-latency-fast`` against the released table, ``make lef-compare``
+       (own script, seen failing on a moved pin by ``make lef-compare-selftest``)
+   * - S2
+     - 96 cycles at 941 ps are 90.3 ns, which is 102 cycles at 888 ps. A workload run at 96 cycles tests an
+       HBM about 5 ns faster than the plan assumes and cannot show a throughput loss.
+     - serious
+     - The interface note gives the read latency in nanoseconds and in cycles at each grade, with the least
+       number of queues in turn derived again (39 at 888 ps, 40 specified). The grade's workload run gets
+       the bench's latency argument at 102 cycles, and the bench is not edited.
+     - ``test=workload`` at 102 HBM cycles in the grade's sign-off (bench figures)
+   * - S3
+     - A register moved into the worst path (``head_rd`` to ``head_res`` in the queue state) makes the drain's
+       pick use state one cycle older. Without a new bypass, a queue picked in two consecutive cycles moves
+       the same cell twice, and no locked test is certain to reach it.
+     - serious
+     - An RTL rewrite for the grade adds, removes and moves no register, and the equivalence checker proves
+       the grade's netlist equal to the released function. A target that needs a change of cycle behaviour
+       stays listed as a miss.
+     - ``make equivalence-fast`` (the grade's routed netlist against the patched RTL), the locked bench in the
+       grade's sign-off
+   * - S4
+     - The released outline holds 54.29% with the spares. Synthesis at the shorter period, upsizing and hold
+       buffers add area, and 2% more standard-cell area gives about 54.8%, past the 54.5% bound.
+     - serious
+     - The grade's area budget is (0.545 - 0.5429) x 45,761 = 96 um2. Vt swaps are preferred to upsizing,
+       non-critical logic is downsized, and utilization is measured after synthesis and after hold repair.
+       If the outline and 54% cannot both hold after three well-founded attempts, the outline stays and the
+       utilization is listed as a miss.
+     - The target check (utilization) on the grade's routed design
+   * - S5
+     - A released drop near 3% would pass 3% with the 6% more current of the shorter period (941 / 888 =
+       1.06).
+     - none (raised as serious)
+     - No fault: the released drop is 0.86% (VDD) and 0.835% (VSS), which scales to about 0.92%, far inside
+       the limit, so the released grid is kept. The plan now quotes these figures as estimates.
+     - The grade's sign-off power-grid and IR check
+   * - S6
+     - Wording and minor faults:
+
+       - every path within 53 ps of the worst was said to fail at 888 ps
+       - useful skew was stated backwards for the endpoints' successors
+       - the grade's testbench was not named, so the ``HBM_BASE`` guard might go untested
+       - the spare grid was not checked against 888 ps
+       - the gate latencies could have been set from the grade's own clock tree
+       - the minimum core reset was feared to be given in core cycles
+     - minor
+     - In the same order:
+
+       - the paths that fail are those with less than 53 ps of slack in the release
+       - a capture clock is delayed only where the paths that it launches keep their slack, and a launch
+         clock is advanced only where the paths into it have slack
+       - the grade runs the ECO level's bench, the locked bench with the released patch
+       - the 30 um grid costs about 90 ps at SS, a tenth of 888 ps
+       - the released trunk plan is kept and fixed before the grade's first clock tree run
+       - no fault: it is 40 ns, which covers both periods
+     - Wording, ``test=hbm_base`` and ``test=resets`` in the grade's sign-off, and the clock report of the
+       grade's sign-off against the trunk plan
