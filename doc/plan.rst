@@ -498,3 +498,207 @@ workload, of which the eight SRAMs take 24 mW at 3 mW each, or 86 mA at 0.7 V. T
 between M5 straps the rail drops I R S^2 / 8 = 0.43 mV, and about 1 mV in the dense channels: 4 to 10% of
 the block's budget. The rest goes to the via stacks and the M5 to M7 mesh. The power grid's pitches are
 chosen in the flow's grid script, and the sign-off drop is the figure that counts.
+
+Speed grade at 888 ps
+---------------------
+
+The level ``wasat_voq_fast`` is a faster bin of the released slice, for line cards that run the packet buffer
+at 1.125 GHz. ``clk_core`` runs at 888 ps, which is 1 / 1.125 GHz (888.9 ps) rounded down to the picosecond,
+as 941 ps is for 1.0625 GHz. The grade is a drop-in for the released slice: the same function, ports, outline,
+pins, SRAM placement and power grid, laid out anew from synthesis at the shorter period. The top level takes
+its whole hand-off set, with a LEF abstract that must equal the released one and port clock latencies reported
+against the released table at SS and FF. The released levels ``wasat_voq`` and ``wasat_voq_eco1`` are not
+changed by it.
+
+Period and what changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only ``clk_core`` changes, with the figures that follow from its period. The other targets are the base's:
+``pclk`` and ``scan_clk`` at 10 ns, the corners, derates and uncertainty, the port budgets in picoseconds
+(380, 420, 380 and 470 ps, APB at 4 ns), insertion delay, skew, the gate-latency rule, the share of gated
+flops, the SLVT limit, the drop limit, the routing layers, utilization and the cycle-count targets (four beats
+in five cycles, one cell a cycle, a hit within six cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rule
+     - 941 ps
+     - 888 ps
+   * - Scan port budget in functional mode
+     - 40% of the period
+     - 376.4 ps
+     - 355.2 ps
+   * - Bound from ``core_rst_n`` and ``presetn`` to the first synchronizer stage
+     - one period
+     - 941 ps
+     - 888 ps
+   * - Bound on the APB handshake paths between ``pclk`` and ``clk_core``
+     - one period
+     - 941 ps
+     - 888 ps
+   * - HBM read latency L of 90.3 ns
+     - whole cycles, rounded up
+     - 96 cycles
+     - 102 cycles
+   * - Least queues in turn for one cell a cycle
+     - (L + 15) / 3
+     - 37
+     - 39 (40 specified)
+
+The interface note gives the HBM figures and the minimum reset of 40 ns, which covers both periods. Because
+the port budgets stay in picoseconds, a path from an input port or to an output port loses the whole 53 ps
+inside the block.
+
+Sources, constraints and flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's function is the released one, the base RTL with the HBM base guard. It is built from the ECO
+level's patched copy of the sources, which ``make`` writes by applying ``eco/hbm_base_guard.patch`` to a copy
+in ``build/eco1/src``, and the repository holds no second copy of any source. ``flow/fast.mk`` generates the
+grade's design description from the ECO level's. The testbench is not edited, and the grade is judged by the
+release's tests, the ``HBM_BASE`` cases included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO level, 941 ps
+     - Speed grade, 888 ps
+   * - Sources
+     - base RTL with ``eco/hbm_base_guard.patch``, in ``build/eco1/src``
+     - the same copy
+   * - Design description
+     - ``build/eco1/wasat_voq_eco1.json``
+     - ``build/wasat_voq_fast/wasat_voq_fast.json``, from the ECO level's with ``clk_core`` at 0.888 ns
+   * - HBM latency of the workload run
+     - 96 cycles, the bench's default
+     - 102 cycles (``+hbm_latency=102``)
+   * - Layout
+     - metal-only ECO on the base's routed database
+     - the base's flow (``flow/flow.mk``) from synthesis, in ``build/wasat_voq_fast``
+   * - Flow settings
+     - ``flow/config.mk``
+     - ``flow/config_fast.mk``, which includes ``flow/config.mk``
+   * - Sign-off configuration
+     - ``signoff/wasat_voq_eco1.toml``
+     - ``signoff/wasat_voq_fast.toml``, with the grade's locked limits
+
+Both SDC files read ``clk_core``'s period in picoseconds from the environment variable ``CLK_CORE_PERIOD``,
+and take 941 when it is unset. The released levels therefore build as before. The scan port budget and the two
+asynchronous bounds of the table above follow it, and the port budgets do not. The grade's sign-off
+configuration sets ``CLK_CORE_PERIOD = 888`` for both modes, and ``flow/fast.mk`` passes the same value to the
+flow, synthesis included.
+
+The floorplan script holds the released outline for any netlist: 4,851 sites by 647 rows, a core of 261.95 x
+174.69 um and a die of 268.43 x 179.01 um. The pins, the SRAM placement and the power grid come from the same
+scripts and are the released ones.
+
+Clock trunk and gate latencies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk, its taps and the clock muxes come from the same trunk script and are built as released, while the
+leaf trees are built anew on the grade's placement. The gate latencies of the trunk plan (Clocking) stay as
+released at SS and FF. They are fixed before the grade's first clock tree run and are never set from the
+grade's results, because the 20 ps rule would then check a result against itself. The released tree leaves
+room for useful skew: 271.6 ps of insertion at SS against 350 ps, and 12.3 ps of skew against 80 ps (eco1-s4).
+
+Spare cells at 888 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade is laid out with spare cells on the same 30 um grid and with the same cluster mix: 42 clusters, 756
+cells. The pitch is set by the detour that a fix through the farthest cluster adds at SS, which does not
+depend on the period. It is about 90 ps (Floorplan, Spare cells), which is 10.1% of 888 ps against 9.6% of 941
+ps. A fix there still costs about a tenth of the cycle. A 60 um pitch would cost about 170 ps, 19% of 888 ps,
+and the grid stays at 30 um.
+
+Area in the released outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the outline fixed, area is the binding budget. The released layout holds 54.29% with the spares
+(eco1-s4), and the utilization target ends at 54.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Core
+     - 261.95 x 174.69 um
+     - 45,761 um2
+   * - Used at release, spares included
+     - 0.5429 x 45,761
+     - 24,844 um2
+   * - Upper bound
+     - 0.545 x 45,761
+     - 24,940 um2
+   * - Left for the grade
+     - (0.545 - 0.5429) x 45,761
+     - 96.1 um2
+
+That is 0.8% of the 12,395 um2 of standard cells at release (24,844 um2 less the SRAMs' 12,449 um2), or about
+1,300 cells of the size of a ``BUFx2`` (0.073 um2). Synthesis at the shorter period, upsizing, hold buffers
+and useful-skew buffers all spend it. Non-critical logic is therefore recovered (downsized), and a Vt swap,
+which costs no area, is preferred to upsizing. Utilization is measured after synthesis and again after hold
+repair. If the grade cannot hold both the outline and 54.5% after three well-founded attempts, the outline
+stays, since it is the drop-in, and the utilization is listed as a miss with its cause.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+We estimate the grade's power and drop by scaling the released sign-off's figures with frequency, by 941 / 888
+= 1.060. These are estimates, and like the released figures they rest on the SRAM's typical-only model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release at 941 ps (eco1-s4)
+     - Grade at 888 ps, estimated
+   * - Power at the workload
+     - 74.8 mW
+     - 79.3 mW
+   * - Static drop, ``VDD``
+     - 6.05 mV (0.86%)
+     - 6.41 mV (0.92%)
+   * - Static drop, ``VSS``
+     - 5.85 mV (0.835%)
+     - 6.20 mV (0.89%)
+
+The whole power is scaled, the 3 mW counted for each SRAM included, and any growth in leakage from more SLVT
+cells is not. The drop stays inside the block's 1.5% share (10.5 mV) and far inside the 3% limit, so the
+released grid serves and is kept. The grade's measured power and drop come from its sign-off.
+
+Hold at FF
+~~~~~~~~~~
+
+More SLVT cells and leaf trees skewed for setup make hold at FF tighter than in the release, which has +5.3 ps
+at FF in both modes (eco1-s4). Hold is repaired as in the base, in the same steps and with the same margins,
+since the grade's settings include the base's. Hold buffers count against the area budget above.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 888 ps every path with less than 53 ps of setup slack in the released sign-off fails at SS. The worst paths
+start at ``head_rd`` and run through the drain's and refill's head-slot decision to ``head_res``, ``in_hbm``
+and ``tail_rd`` in the queue state. The worst of all, to ``head_res``, has 33 cells and 0.82 ns of data path,
+all SLVT, and +35.7 ps in the base's sign-off (signoff-12) and +34.9 ps at the ECO level (eco1-s4), so it is
+about 17 ps short before any work. Port paths lose the whole 53 ps too, and the worst released one
+(``hbm_rd_valid``, +69.2 ps at SS in eco1-s2) keeps about 16 ps.
+
+The time comes from these means, in this order:
+
+1. Synthesis at 888 ps, so that mapping, sizing and restructuring aim at the grade's period.
+2. Vt swaps within the 28% SLVT limit. SLVT was 12.9% of cells at release, and a swap costs no area.
+3. Placement that keeps the queue state's pointer read and compare cones together and beside the flops that
+   they feed.
+4. Useful skew, only within the skew, insertion and gate-latency rules, and never on port registers. A capture
+   clock is delayed only where the paths that it launches keep their slack, and a launch clock is advanced
+   only where the paths into its flop have slack.
+5. RTL rewrites of a path's logic, only where a report names the path and the means above leave it short. A
+   rewrite adds, removes and moves no register, and the equivalence checker proves the result equal to the
+   released function. The queue-state pipeline is model-checked cycle by cycle and the testbench is locked, so
+   a change of cycle behaviour cannot be verified for the grade, and a target that would need one stays listed
+   as a miss.
