@@ -31,6 +31,7 @@ define run_synthesis
 	@echo "Synthesis of $(DESIGN) into $(BUILD)/synth.v"
 	@SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(PROJECT_ROOT)/constraints/func.sdc SYNTH_LIBS="$(SLOW_LIBS)" \
 	SYNTH_OUT=$(BUILD) SYNTH_REPORTS=$(BUILD)/reports PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTHESIS_EXE) $(PROJECT_ROOT)/tools/synth.tcl > $(BUILD)/logs/synth.log 2>&1 \
 	|| (tail -20 $(BUILD)/logs/synth.log; exit 1)
 	@grep -h "FLOW-040" $(BUILD)/logs/synth.log
