@@ -17,6 +17,8 @@ ifdef CLK_CORE_PERIOD
 export CLK_CORE_PERIOD
 endif
 PERIOD_SETTING = $(if $(CLK_CORE_PERIOD), clk_core $(CLK_CORE_PERIOD) ps)
+# Synthesis effort (SYNTH_EFFORT) is the grade's too, and so part of synthesis's settings.
+SYNTH_SETTING = $(SLOW_LIBS)$(PERIOD_SETTING)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))
 
 include $(PROJECT_ROOT)/tools/tools.mk
 
@@ -62,7 +64,7 @@ FINISH_INPUTS = $(GRADE_CONFIG) $(PROJECT_ROOT)/flow/config.mk
 FORCE:
 
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/func.sdc,$(SLOW_LIBS)$(PERIOD_SETTING))
+	$(call stamp,$@,$(RTL_FILES) $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/constraints/func.sdc,$(SYNTH_SETTING))
 
 $(STAMPS)/floorplan.sum: $(BUILD)/synth.v FORCE
 	$(call stamp,$@,$(BUILD)/synth.v $(FLOORPLAN_INPUTS),$(DONT_USE_CELLS)$(PERIOD_SETTING))

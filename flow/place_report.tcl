@@ -44,6 +44,34 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoi
 }
 close $out
 
+# FAILING ENDPOINTS BY REGISTER
+# Every endpoint under zero slack, grouped by the register it ends at (bit index and synthesis suffix taken
+# off), with the worst slack and the register family that starts the worst path into it.
+proc register_family {pin} {
+    regsub {/[A-Z]+$} [get_full_name $pin] {} name
+    regsub {\$_.*$} $name {} name
+    regsub -all {\[[0-9]+\]} $name {} name
+    return $name
+}
+set groups {}
+set counts {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set family [register_family [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    if {![dict exists $groups $family] || $slack < [dict get $groups $family worst]} {
+        dict set groups $family worst $slack
+        dict set groups $family from [register_family [get_property $path_end startpoint]]
+    }
+    dict incr counts $family
+}
+set out [open $reports/place_setup_groups.rpt w]
+puts $out [format "%-9s %-9s %-40s %s" endpoints worst_ps "endpoint register" "start of the worst path"]
+foreach {family count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    puts $out [format "%-9d %-9.1f %-40s %s" $count [dict get $groups $family worst] $family \
+        [dict get $groups $family from]]
+}
+close $out
+
 # SIZE
 set block [ord::get_db_block]
 set core [$block getCoreArea]

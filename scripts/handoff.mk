@@ -130,7 +130,7 @@ handoff-inputs:
 		sha256sum --quiet -c $$stamp 2>/dev/null \
 			|| { echo "Hand-off: the $$stage stage was built from other inputs than the checkout's ($$stamp)"; exit 1; }; \
 	done
-	@test "$$(tail -n 1 $(STAMPS)/synth.sum)" = '$(SLOW_LIBS)$(PERIOD_SETTING)' \
+	@test "$$(tail -n 1 $(STAMPS)/synth.sum)" = '$(SYNTH_SETTING)' \
 		|| { echo "Hand-off: synthesis was run with other libraries"; exit 1; }
 	@for stage in $(filter-out synth,$(HANDOFF_STAGES)); do \
 		test "$$(tail -n 1 $(STAMPS)/$$stage.sum)" = '$(DONT_USE_CELLS)$(PERIOD_SETTING)' \
