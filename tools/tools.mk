@@ -7,6 +7,11 @@ OPENROAD_EXE ?= $(shell command -v laypnr)
 SIMULATOR ?= poppy sim
 EQUIVALENCE_EXE ?= eqcheck
 
+# ROUTER MESSAGES
+# The router's warning for an incremental global route that stored no congestion markers, whose report file
+# still holds those of the route before it (flow/congestion_map.py)
+ROUTER_NO_MARKERS = GRT-1279
+
 # SIMULATION
 # $(call run_netlist_simulation,TOP,FILELIST,LOG,PLUSARGS) compiles and runs a netlist bench in four states,
 # with the cells' specify blocks off, and returns the simulator's exit status (1 on $error or $fatal).
