@@ -1,8 +1,8 @@
 """Congestion map of the final global route: the die, the SRAMs, and the gcell edges that the router's last
 congestion report lists, red where the usage is over the capacity and orange where it is at the capacity.
 
-Arguments: the routed DEF, the route log, the clock tree's database (the route stage's input) and the PNG to
-write. The router writes a report only where an edge is at or over capacity, so a missing report means no
+Arguments: the routed DEF, the route log, the clock tree's database (the route stage's input), the PNG to
+write, and optionally the router's message for a route that stored no markers. The router writes a report only where an edge is at or over capacity, so a missing report means no
 such edge; the route log must show that the global route ran, and a report older than the route stage's
 input was left by an earlier run, so either stops the map."""
 
@@ -46,7 +46,7 @@ def write_png(path, width, height, pixels):
         png.write(chunk(b"IDAT", zlib.compress(rows, 9)))
         png.write(chunk(b"IEND", b""))
 
-def final_report(log_path, start_path):
+def final_report(log_path, start_path, no_markers):
     """The report of the last global route that the log names, or None when the router wrote none."""
     import os
     log = open(log_path).read()
@@ -57,11 +57,17 @@ def final_report(log_path, start_path):
     stale = [path for path in written if os.path.getmtime(path) < os.path.getmtime(start_path)]
     if stale:
         raise SystemExit(f"congestion reports older than {start_path}, left by an earlier run: {stale}")
+    # An incremental route that finds no edge at or over capacity rewrites the report with the markers of the
+    # route before it, and says so. Its report then stands for no edge.
+    last_call = log.rfind("-congestion_report_file ")
+    if no_markers and last_call >= 0 and no_markers in log[last_call:].split("\nglobal_route ")[0]:
+        print(f"Congestion map: the last global route stored no congestion markers ({no_markers})")
+        return None
     return written[-1] if written else None
 
-def main(def_path, log_path, start_path, png_path):
+def main(def_path, log_path, start_path, png_path, no_markers=None):
     die, srams = read_def(def_path)
-    report_path = final_report(log_path, start_path)
+    report_path = final_report(log_path, start_path, no_markers)
     edges = read_overflow(report_path) if report_path else []
     over = [edge for edge in edges if edge[1] > edge[0]]
     scale = 3
@@ -92,4 +98,4 @@ def main(def_path, log_path, start_path, png_path):
           f"{len(srams)} SRAMs ({source}), {png_path}")
 
 if __name__ == "__main__":
-    main(*sys.argv[1:5])
+    main(*sys.argv[1:6])

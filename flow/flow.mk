@@ -237,7 +237,7 @@ picture: $(BUILD)/final.def
 
 congestion-map: $(BUILD)/final.def
 	$(PYTHON) $(PROJECT_ROOT)/flow/congestion_map.py $< $(BUILD)/logs/route.log $(RESULTS)/4_cts.odb \
-		$(BUILD)/congestion.png
+		$(BUILD)/congestion.png $(ROUTER_NO_MARKERS)
 
 # ECO
 # The last setup and hold misses of both modes, mended on the routed database with the parasitics of a
