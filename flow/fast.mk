@@ -39,9 +39,11 @@ $(FAST_JSON): $(FAST_STAMPS)/json.sum
 .PHONY: fast-sources
 fast-sources: $(FAST_JSON)
 
-# FLOW
-# make fast-synth to fast-finish run the flow's stages of the grade, and fast-place-report its placed timing.
-FAST_STAGES = synth floorplan place cts route finish place-report picture congestion-map
+# FLOW AND OWN CHECKS
+# make fast-synth to fast-finish run the flow's stages of the grade, fast-place-report its placed timing, and
+# fast-check-targets, fast-clock-report, fast-scan-shift and fast-four-state its own checks.
+FAST_STAGES = synth floorplan place cts route finish place-report picture congestion-map \
+	check-targets clock-report scan-shift four-state
 .PHONY: $(addprefix fast-,$(FAST_STAGES))
 $(addprefix fast-,$(FAST_STAGES)): fast-%: $(FAST_JSON)
 	@$(FAST_MAKE) $*
