@@ -109,7 +109,8 @@ signoff-fast: $(FAST_JSON)
 
 # NETLIST RUNS
 # The main bench's reset runs and test=hbm_base on the grade's routed netlist, with the grade's bench and
-# clock, through the bench's own target: its second level is given the grade's netlist and tests.
+# clock, through the bench's own target: its second level, which its output names eco1, is given the grade's
+# netlist, and its first level no tests.
 .PHONY: netlist-bench-fast
 netlist-bench-fast: $(FAST_JSON)
 	@$(MAKE) --no-print-directory netlist-bench BENCH_JSON=$(FAST_JSON) NETLIST_BASE_TESTS= \
@@ -121,6 +122,12 @@ netlist-bench-fast: $(FAST_JSON)
 handoff-fast: $(FAST_JSON)
 	@$(FAST_MAKE) handoff-views HANDOFF_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(FAST) HANDOFF_RTL="$(ECO1_RTL)"
 
+# The table compares every port's registers with the released level's. Where its reports are missing they are
+# made first, with their table written under the build folder so that the released table stays as committed.
+FAST_RELEASED_LATENCY = $(addprefix $(ECO1_BUILD)/reports/port_latency/,func_SS.tsv func_FF.tsv shift_SS.tsv shift_FF.tsv)
 port-latency-fast: $(FAST_JSON)
+	@test -f $(firstword $(FAST_RELEASED_LATENCY)) || $(MAKE) --no-print-directory port-latency-eco1 \
+		LATENCY_TABLE=$(ECO1_BUILD)/reports/port_latency.rst
 	@$(FAST_MAKE) port-latency LATENCY_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(FAST) \
-		LATENCY_TABLE=$(PROJECT_ROOT)/doc/port_latency_fast.rst
+		LATENCY_TABLE=$(PROJECT_ROOT)/doc/port_latency_fast.rst LATENCY_RUN="$(LATENCY_RUN) against the released eco1-3" \
+		LATENCY_AGAINST="$(FAST_RELEASED_LATENCY)"
