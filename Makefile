@@ -23,24 +23,41 @@ signoff-sources:
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/sources
 
 # FULL SIGN-OFF
-# Both levels from the sources to GDS: the base with its spare cells, then the ECO on its routed database.
-# Each gets the sign-off command and the project's own checks of the targets that the command does not
-# measure, and the main bench's reset runs go through both routed netlists at the bench's 1 ps step and at
-# the cell models' 10 ps. Every part runs, and the target fails if any of them fails.
+# All three levels from the sources to GDS: the base with its spare cells, the ECO on its routed database,
+# and the 1.125 GHz grade from its own synthesis. The layouts are built side by side, NUM_CORES threads each;
+# the sign-off runs follow one at a time, since one run takes most of the machine's memory. Each level gets
+# the sign-off command and the project's own checks of the targets that the command does not measure. The
+# released level's hand-off views are made before the grade's sign-off, whose LEF abstract is compared with
+# them, and the main bench's reset runs go through the released netlists at the bench's 1 ps step and at the
+# cell models' 10 ps. Every part runs, and the target fails if any of them fails.
 OWN_CHECKS = check-targets clock-report scan-shift four-state
-# Both levels are judged at the release bars, where nothing may be open and the mutant check counts the
+# Every level is judged at the release bars, where nothing may be open and the mutant check counts the
 # main bench alone. SIGNOFF_OPTIONS= gives the working bars, and --record is refused with --release.
 SIGNOFF_OPTIONS ?= --release
 
-.PHONY: signoff signoff-base
+.PHONY: signoff signoff-base layouts layout-released layout-fast
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory layouts || status=1; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	echo "=== netlist-bench"; $(MAKE) --no-print-directory netlist-bench || { echo "=== netlist-bench: FAIL"; status=1; }; \
 	echo "=== netlist-bench at 10 ps"; $(MAKE) --no-print-directory netlist-bench NETLIST_BENCH_PRECISION=10ps \
 		NETLIST_BENCH_BUILD=build/netlist_bench_10ps || { echo "=== netlist-bench at 10 ps: FAIL"; status=1; }; \
+	echo "=== handoff"; $(MAKE) --no-print-directory handoff || { echo "=== handoff: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory signoff-fast || status=1; \
 	exit $$status
+
+# The patched sources, which the ECO level and the grade both read, are made once ahead of the two layouts.
+layouts:
+	@$(MAKE) --no-print-directory eco1-sources fast-sources
+	@$(MAKE) --no-print-directory -j 2 layout-released layout-fast
+
+layout-released:
+	@$(MAKE) --no-print-directory eco1 eco1-synth
+
+layout-fast:
+	@$(MAKE) --no-print-directory fast-finish
 
 signoff-base: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 	@status=0; \
