@@ -702,3 +702,53 @@ The time comes from these means, in this order:
    released function. The queue-state pipeline is model-checked cycle by cycle and the testbench is locked, so
    a change of cycle behaviour cannot be verified for the grade, and a target that would need one stays listed
    as a miss.
+
+Closure at 888 ps
+~~~~~~~~~~~~~~~~~
+
+The first run at the base's settings (fast-1) placed with a worst slack of -74.1 ps and a TNS of -24.5 ns
+with ideal clocks, over 612 endpoints. ``make fast-place-report`` groups them by the register at
+their end. Every class is a compare or pick over the 64 queues of the queue state, 21 to 29 cells deep and
+mostly RVT and LVT at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst (ps)
+   * - Drain release and tail pointer compares (``tail_rd`` from ``tail_wr``)
+     - 192
+     - -68.6
+   * - Head-slot reservation of moves and reads (``head_res`` from ``tail_rd``)
+     - 191
+     - -72.5
+   * - HBM pointer compares (``in_hbm``, ``region_full``)
+     - 128
+     - -64.0
+   * - Round-robin picks of the drain, refill and spill over the queue summaries
+     - 41
+     - -70.6
+   * - Dequeue lookup (``read_bank`` from ``waiting``)
+     - 3
+     - -74.1
+   * - Age rule of the tail write buffers, SRAM addresses, the ``hbm_rd_valid`` port path
+     - 23
+     - -50.8
+   * - Others (queue status, spill cell state, dequeue resolve, tail-cache tokens, refill events, ingress)
+     - 34
+     - -37.8
+
+The time came from the first two means alone:
+
+- Synthesis at 888 ps at high effort. It gave 71,231 cells (74,063 at the default effort) and a placement
+  at -57.9 ps with a TNS of -1.8 ns at the base's density, so that the repairs needed about 140 um2 less.
+- Threshold swaps in the repair after the tree, which ends 25 ps past zero on the placement estimate
+  (15 ps in the base), because at 888 ps the first global route read 16 to 22 ps worse than placement.
+  SLVT ends at 16.7% of cells, against 12.9% at release and 28% allowed.
+- Placement at a density of 0.55 (0.62 in the base), which also cleared the last gcell edges over the global
+  router's adjusted capacity, below the tail channel and at the SRAM pin edges.
+
+Useful skew and RTL rewrites were not needed, so the leaf trees are balanced as in the base and the grade's
+RTL is the released one. The run record (runs/speed_grade.rst) gives each attempt with its figures, among
+them the power recovery and the slack given back for area, which saved nothing here.

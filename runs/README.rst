@@ -424,6 +424,66 @@ Young-flag change and release 1.1 (RTL d344615, outline held at release 1.0's):
      - -
      - -
 
+Speed grade at 888 ps (``wasat_voq_fast``, the released function laid out anew; area is the target check's
+standard-cell area with taps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow and RTL
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - base-r20
+     - the base at 941 ps after the constraints took the period from the environment, 4 threads
+     - synthesis to the clock tree, each byte for byte equal to rel-13; route and finish not redone
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - fast-1, slack-1
+     - patched RTL at 888 ps, the base's settings, synthesis at the default effort, 8 threads
+     - GDS; sign-off of slack and electrical only
+     - +21.8
+     - +5.1 (FF)
+     - 1 edge one track over
+     - 0
+     - 12,493 (54.50%, at the bound)
+   * - try_a, try_c, try_d, try_e, try_f, try_g, try_h, try_j
+     - one or two settings changed from fast-1 (runs/speed_grade.rst), 4 threads
+     - GDS; the final report's slack only
+     - +1.5 to +18.9 (final report)
+     - -
+     - 1 to 8 edges
+     - 0
+     - 12,355 to 12,529
+   * - try_i, fast-2
+     - the grade's settings: synthesis at high effort, density 0.55, setup margin 25 ps, 4 threads
+     - GDS; fast-2 byte for byte equal to try_i
+     - +28.1 (final report)
+     - -
+     - 0
+     - 0
+     - 12,409 (54.32%)
+   * - src-fast-1, eq-fast-2, own-fast-2, nb-fast-2
+     - fast-2
+     - sign-off of the sources, equivalence of the routed netlist, target, clock, scan and four-state checks,
+       netlist bench: all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+
+The record of these runs is `Speed grade at 888 ps`_.
+
+.. _Speed grade at 888 ps: speed_grade.rst
+
 The record of route-13 to record-2 is `Young-flag change and release 1.1`_, and of mut-5 also `Mutants`_.
 
 .. _Young-flag change and release 1.1: young_flag.rst

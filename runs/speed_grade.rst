@@ -20,7 +20,7 @@ First run
 ---------
 
 fast-1 was the base's settings at 888 ps, with synthesis at the default effort. Synthesis gave 74,063 cells,
-and placement with ideal clocks read a worst slack of -74.1 ps and a TNS of -24.5 ns over about 750
+and placement with ideal clocks read a worst slack of -74.1 ps and a TNS of -24.5 ns over 612
 endpoints. ``make fast-place-report`` groups the failing endpoints by register (place_setup_groups.rpt):
 
 .. list-table::
