@@ -53,7 +53,9 @@ layouts:
 	@$(MAKE) --no-print-directory eco1-sources fast-sources
 	@$(MAKE) --no-print-directory -j 2 layout-released layout-fast
 
+# The ECO's stamp reads the base's final database, which the finish stage makes.
 layout-released:
+	@$(MAKE) --no-print-directory finish
 	@$(MAKE) --no-print-directory eco1 eco1-synth
 
 layout-fast:
