@@ -31,3 +31,19 @@ wasat_voq_eco1,setup_slack_ns,0.034911
 wasat_voq_eco1,synth_cells,75390
 wasat_voq_eco1,timed_endpoints,52313
 wasat_voq_eco1,wire_length_um,1.10991e+06
+wasat_voq_fast,bench_hit_latency_cycles,4
+wasat_voq_fast,bench_in_beats_per_kcycle,845
+wasat_voq_fast,bench_out_cells_per_kcycle,1000
+wasat_voq_fast,cell_area_um2,12271.7
+wasat_voq_fast,core_area_um2,45760.7
+wasat_voq_fast,die_area_um2,48052.4
+wasat_voq_fast,excepted_endpoints,212
+wasat_voq_fast,exceptions,12
+wasat_voq_fast,hold_slack_ns,0.004439
+wasat_voq_fast,max_delays_ns,0.888
+wasat_voq_fast,period_ns,0.888
+wasat_voq_fast,power_mw,77.8231
+wasat_voq_fast,setup_slack_ns,0.037819
+wasat_voq_fast,synth_cells,71223
+wasat_voq_fast,timed_endpoints,52315
+wasat_voq_fast,wire_length_um,1.10025e+06
