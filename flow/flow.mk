@@ -42,10 +42,12 @@ LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's input files and its settings from the command line, and is
 # rewritten only when they change, so make redoes a stage for new content and not for a new date.
+# The new content goes to a file of the shell's own, so that two makes that check one stamp side by side (the
+# ECO level's and the grade's CI steps) never share a half-written file.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+	@new=$(1).new.$$$$; { sha256sum $(2); echo '$(3)'; } > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
 # A grade's own settings file includes flow/config.mk and is hashed beside it.
