@@ -449,6 +449,71 @@ block's pins. The plan gives each level half of it, 1.5% (10.5 mV). The ir check
      - 0.83
      - 3%
 
+Speed grade at 888 ps
+---------------------
+
+``wasat_voq_fast`` is the same slice at 1.125 GHz (``clk_core`` at 888 ps), for line cards that run the
+packet buffer faster. It is a drop-in for the released block: the same function, the ``HBM_BASE`` guard
+included, and the same outline, pins, supply pins, SRAM placement, power grid and clock trunk. It is a layout
+of its own from synthesis on, so its cells, routes, spare cells and scan chain order are its own. Its figures
+come from run fast-2, signed off in signoff-fast-2 and at the release bars in signoff-fast-3, and its views are built by ``make
+handoff-fast`` into ``build/wasat_voq_fast/handoff`` (run handoff-fast-1), with the same files and names as the
+released views.
+
+What the top level can keep from the released block:
+
+- The abstract. The grade's LEF is compared with the released one by ``make lef-compare`` (outline, every pin
+  by name, layer and rectangle, and the obstructions) and is equal. It is the released file byte for byte (sha256 75203d26b820a214, handoff-fast-1).
+- The ports, their protocols and the resets of the interface note, and the figures there that follow from the
+  period, which it gives for both grades (HBM latency 102 cycles of 888 ps, one-period bounds of 888 ps).
+- The port budgets (380, 420, 380 and 470 ps, APB at 4 ns), the driver and load of every port, and the
+  supply and drop limits.
+- Scan: 24 chains of 489 to 490 flops on the same ports, with the APB chain and its lockup latch. The order of
+  the flops in each chain is the grade's own (``scan_chains.tsv`` of the grade's build).
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released (eco1-3, eco1-s4)
+     - Grade (fast-2, signoff-fast-2)
+   * - ``clk_core`` period
+     - 941 ps
+     - 888 ps
+   * - Worst setup and hold slack over both modes and the three corners
+     - +34.9 ps, +5.3 ps
+     - +37.8 ps, +4.4 ps
+   * - Reference register of the port budgets, ``clk_core`` at SS and FF
+     - 247.1 ps, 160.7 ps
+     - 255.3 ps, 166.7 ps
+   * - ``pclk`` reference at SS and FF, ``scan_clk`` in shift at SS and FF
+     - 262.3, 167.9 ps; 273.7, 173.4 ps
+     - 269.2, 167.8 ps; 281.5, 179.1 ps
+   * - Insertion at SS and FF, skew across ``clk_core``
+     - 271.6, 176.8 ps; 12.3, 13.0 ps
+     - 280.6, 184.2 ps; 20.7, 22.7 ps
+   * - Power at the workload (typical corner)
+     - 74.8 mW
+     - 77.8 mW
+   * - Static drop, ``VDD`` and ``VSS``
+     - 0.86%, 0.835%
+     - 0.89%, 0.86%
+   * - Timing models, netlists and parasitics
+     - the released views
+     - the grade's own, written in the same way
+
+The port clock latencies of the grade are compared with the released table row by row in
+``doc/port_latency_fast.rst`` (``make port-latency-fast``). The grade's port registers are clocked up to 16.2 ps later than the released ones at SS (``in_data``) and
+up to 11.9 ps later at FF (``hbm_rd_req_tag``), against 8.2 ps and 6.0 ps for the reference register of the
+budgets. The registers behind ``apb_psel`` and several scan ports are other ones, since the netlist is the
+grade's own. The top level that balances
+its clocks to the released latencies keeps the port budgets within those differences.
+
+The released ECO recipes do not carry over to the grade: its spare cells stand on the same 30 um grid, but a
+metal-only change of the grade is made on the grade's own database.
+
 Views
 -----
 

@@ -480,6 +480,40 @@ standard-cell area with taps):
      - -
      - -
 
+   * - signoff-fast-2, signoff-fast-3
+     - fast-2
+     - whole sign-off with ``--record`` (SIGNOFF PASS, 28 passed), then at the release bars (SIGNOFF PASS, 29
+       passed)
+     - +37.8
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 12,272 (sign-off's count)
+   * - fast-eco-1
+     - fast-2 with signoff-fast-3's parasitics
+     - ECO stage: no setup or hold miss; 158 hold pads not used
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - handoff-fast-1
+     - fast-2 after signoff-fast-3
+     - the grade's views and model check pass, LEF equal to the released one, port latency table
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - cc-1
+     - clean clone of 56f4534, 4 threads
+     - ``make layouts``: base and ECO equal to rel-13, the grade equal to fast-2, byte for byte
+     - -
+     - -
+     - -
+     - -
+     - -
+
 The record of these runs is `Speed grade at 888 ps`_.
 
 .. _Speed grade at 888 ps: speed_grade.rst

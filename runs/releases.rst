@@ -34,6 +34,32 @@ with an empty build folder, and its hand-off views are built on that clone.
      - as release 1.2
      - signoff-12 (base) and eco1-s4 (ECO), SIGNOFF PASS, both in one ``make signoff`` that exits 0
      - handoff-5
+   * - 2.0, not named
+     - -
+     - as release 1.2, and the grade ``wasat_voq_fast``: fast-2
+     - the grade: signoff-fast-2 (working bars) and signoff-fast-3 (release bars), SIGNOFF PASS; the released levels: not run again, their
+       layouts equal release 1.3's (cc-1)
+     - the grade: handoff-fast-1
+
+Release 2.0 (under way)
+-----------------------
+
+Release 2.0 adds the 1.125 GHz grade ``wasat_voq_fast``, the released function laid out anew at 888 ps on the
+released outline (runs/speed_grade.rst). It is not named yet, because the whole ``make signoff`` of the three
+levels on a clean clone, about three and a half hours with one sign-off at a time, has not run. What ran:
+
+- cc-1: ``make layouts`` on a clean clone of 56f4534 at 4 threads. The base's and the ECO level's synthesis,
+  DEF, GDS and netlist equal release 1.3's (rel-13) byte for byte, and the grade's equal fast-2's. The first
+  call on that clone stopped at once, because the ECO's stamp needs the base's final database, which nothing
+  had built yet; commit 56f4534 builds the base first, and the second call passed.
+- signoff-fast-2 (``--record``) and signoff-fast-3 (``--release``) on fast-2 in the working checkout.
+- The grade's own checks, equivalence, netlist runs and early sign-off (own-fast-2, eq-fast-2, nb-fast-2,
+  early-fast-2), and its hand-off (handoff-fast-1).
+
+Not run in this release: the sign-offs of the base and of the ECO level (their layouts and sign-off inputs are
+release 1.3's, but for the constraints, which now take the period from the environment and read the same),
+and ``make handoff`` of the released level, since the working build folder holds no passing sign-off of the
+ECO level.
 
 Release 1.3
 -----------

@@ -211,6 +211,57 @@ Checks on fast-2
 The four-state bench keeps its own clock of 941 ps, since the locked bench sets it. It checks only that no
 control output is unknown after reset, which does not depend on the period.
 
+Sign-off
+--------
+
+signoff-fast-2 ran the whole sign-off on fast-2 with ``--record`` and gave SIGNOFF PASS (28 checks passed,
+record not compared). signoff-fast-3 ran it again at the release bars against those records and gave SIGNOFF
+PASS with 29 checks passed, the record check among them, in 64 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff-fast-3)
+     - SS
+     - TT
+     - FF
+   * - Setup slack, functional mode (ps)
+     - +37.8
+     - +130.9
+     - +180.7
+   * - Hold slack, both modes (ps)
+     - +19.0
+     - +9.2
+     - +4.4
+   * - Setup slack, shift mode (ps)
+     - +381.5
+     - +516.0
+     - +591.9
+
+Power at the workload is 77.8 mW (3.0 mW more than the release, against the 4.5 mW that frequency alone
+would add), and the static drop is 0.89% on ``VDD`` and 0.86% on ``VSS``, both at tail bank 1. Port skew is
+at most 14.4 ps over the corners (9.9 ps at SS, against 44.4 ps). The deck ran with no violation beyond the
+16 rules that stock blocks break, and LVS traced every net. Mutants: 26 of 30 over all and 18 of 20 in control logic by the main bench
+alone, with survivors 27, 104 and 106 as at release.
+
+Hand-off
+--------
+
+handoff-fast-1 (``make handoff-fast``) built the grade's views from fast-2 after signoff-fast-3. The model
+check passed in both modes. The LEF abstract is release 1.3's file byte for byte (sha256 75203d26b820a214),
+and ``make lef-compare`` passed on it; its self-test failed the copy with ``in_valid`` moved one M4 track, with
+the pin named. ``make port-latency-fast`` wrote ``doc/port_latency_fast.rst``: every port register is clocked
+later than in the release, by up to 16.2 ps at SS and 11.9 ps at FF, and the registers behind ``apb_psel``
+and some scan ports are other ones in the grade's netlist.
+
+ECO stage
+---------
+
+Run fast-eco-1 (``make fast-eco``) took fast-2's routed database with the parasitics of the grade's sign-off
+through the ECO stage. It found no setup and no hold miss in either mode. The repair still padded 194
+endpoints that meet hold by under its margin of 3 ps with 158 buffers, which would need a detailed route of
+their nets. Its result is not used, since the sign-off passes on fast-2 as routed.
+
 Not used
 --------
 
