@@ -640,10 +640,11 @@ With the outline fixed, area is the binding budget. The released layout holds 54
 
 That is 0.8% of the 12,395 um2 of standard cells at release (24,844 um2 less the SRAMs' 12,449 um2), or about
 1,300 cells of the size of a ``BUFx2`` (0.073 um2). Synthesis at the shorter period, upsizing, hold buffers
-and useful-skew buffers all spend it. Non-critical logic is therefore recovered (downsized), and a Vt swap,
-which costs no area, is preferred to upsizing. Utilization is measured after synthesis and again after hold
-repair. If the grade cannot hold both the outline and 54.5% after three well-founded attempts, the outline
-stays, since it is the drop-in, and the utilization is listed as a miss with its cause.
+and useful-skew buffers all spend it, so a Vt swap, which costs no area, is preferred to upsizing, and slack
+to spare is to be given back for area. Utilization is measured at placement and on the routed design. If the
+grade cannot hold both the outline and 54.5% after three well-founded attempts, the outline stays, since it
+is the drop-in, and the utilization is listed as a miss with its cause. The first run took 98 um2 and stood
+at the bound, and the grade as closed takes 14 um2 (54.32%, Closure at 888 ps).
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -669,14 +670,16 @@ We estimate the grade's power and drop by scaling the released sign-off's figure
 
 The whole power is scaled, the 3 mW counted for each SRAM included, and any growth in leakage from more SLVT
 cells is not. The drop stays inside the block's 1.5% share (10.5 mV) and far inside the 3% limit, so the
-released grid serves and is kept. The grade's measured power and drop come from its sign-off.
+released grid serves and is kept. The grade's sign-off (signoff-fast-3) measured 77.8 mW and drops of 0.89%
+(``VDD``) and 0.86% (``VSS``).
 
 Hold at FF
 ~~~~~~~~~~
 
 More SLVT cells and leaf trees skewed for setup make hold at FF tighter than in the release, which has +5.3 ps
 at FF in both modes (eco1-s4). Hold is repaired as in the base, in the same steps and with the same margins,
-since the grade's settings include the base's. Hold buffers count against the area budget above.
+since the grade's settings include the base's. Hold buffers count against the area budget above. The grade
+ends at +4.4 ps at FF in both modes (signoff-fast-3), with no useful skew in its leaf trees.
 
 Where the time comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -505,6 +505,16 @@ standard-cell area with taps):
      - -
      - -
      - -
+   * - ci-3
+     - fresh clone of 33d69d1, empty HOME
+     - ``bash .ci/run``: 15 of 15 steps pass in 13 min, the three levels side by side (ci-1 and ci-2 were
+       stopped: the first to keep memory for signoff-fast-3, the second on a race of two makes over one stamp,
+       mended in c8391ea)
+     - -
+     - -
+     - -
+     - -
+     - -
    * - cc-1
      - clean clone of 56f4534, 4 threads
      - ``make layouts``: base and ECO equal to rel-13, the grade equal to fast-2, byte for byte

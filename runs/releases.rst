@@ -55,6 +55,7 @@ levels on a clean clone, about three and a half hours with one sign-off at a tim
 - signoff-fast-2 (``--record``) and signoff-fast-3 (``--release``) on fast-2 in the working checkout.
 - The grade's own checks, equivalence, netlist runs and early sign-off (own-fast-2, eq-fast-2, nb-fast-2,
   early-fast-2), and its hand-off (handoff-fast-1).
+- ci-3: ``bash .ci/run`` on a fresh clone of 33d69d1 with an empty HOME, 15 of 15 steps in 13 minutes.
 
 Not run in this release: the sign-offs of the base and of the ECO level (their layouts and sign-off inputs are
 release 1.3's, but for the constraints, which now take the period from the environment and read the same),
