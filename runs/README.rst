@@ -515,6 +515,14 @@ standard-cell area with taps):
      - -
      - -
      - -
+   * - eco1-slack-r20, handoff-r20
+     - the released ECO level (eco1-3) with the constraints that take the period from the environment
+     - sign-off of slack alone (PASS), then the released hand-off as a trial: all 19 checksums equal handoff-5
+     - +34.9
+     - +5.3 (FF)
+     - -
+     - -
+     - -
    * - cc-1
      - clean clone of 56f4534, 4 threads
      - ``make layouts``: base and ECO equal to rel-13, the grade equal to fast-2, byte for byte

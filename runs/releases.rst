@@ -39,7 +39,7 @@ with an empty build folder, and its hand-off views are built on that clone.
      - as release 1.2, and the grade ``wasat_voq_fast``: fast-2
      - the grade: signoff-fast-2 (working bars) and signoff-fast-3 (release bars), SIGNOFF PASS; the released levels: not run again, their
        layouts equal release 1.3's (cc-1)
-     - the grade: handoff-fast-1
+     - the grade: handoff-fast-1; the released level: handoff-r20 (trial, checksums equal handoff-5)
 
 Release 2.0 (under way)
 -----------------------
@@ -57,10 +57,13 @@ levels on a clean clone, about three and a half hours with one sign-off at a tim
   early-fast-2), and its hand-off (handoff-fast-1).
 - ci-3: ``bash .ci/run`` on a fresh clone of 33d69d1 with an empty HOME, 15 of 15 steps in 13 minutes.
 
-Not run in this release: the sign-offs of the base and of the ECO level (their layouts and sign-off inputs are
-release 1.3's, but for the constraints, which now take the period from the environment and read the same),
-and ``make handoff`` of the released level, since the working build folder holds no passing sign-off of the
-ECO level.
+- eco1-slack-r20 and handoff-r20: the ECO level's slack alone with the new constraints (setup +34.9 ps, hold
+  +5.3 ps, release 1.3's figures), then ``make handoff-views`` of the released level as a trial on it. All 19
+  checksums equal release 1.3's handoff-5.
+
+Not run in this release: the whole sign-offs of the base and of the ECO level. Their layouts are release
+1.3's, and their constraints now take the period from the environment and read the same. ``make handoff``
+itself needs a passing whole sign-off of the ECO level, which the working build folder does not hold.
 
 Release 1.3
 -----------
