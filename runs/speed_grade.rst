@@ -3,9 +3,9 @@ Speed grade at 888 ps
 
 These runs took the released function (the base RTL with the HBM base guard) from synthesis to GDS at
 888 ps on the released outline, pins, SRAM placement, power grid and trunk. Every run used the same patched
-sources and the constraints with ``CLK_CORE_PERIOD=888``. Trials ran in build folders of their own under
-``/var/cache`` with a settings file that included ``flow/config_fast.mk`` and changed one or two settings;
-none of those folders is part of the repository. All layout runs used 4 threads, except fast-1 (8).
+sources and the constraints with ``CLK_CORE_PERIOD=888``. Trials ran in build folders of their own with a
+settings file that included ``flow/config_fast.mk`` and changed one or two settings; none of those files is
+part of the repository. All layout runs used 4 threads, except fast-1 (8).
 
 Base rebuilt first
 ------------------
@@ -14,7 +14,9 @@ Taking the period from the environment changed both SDC files, so the base was r
 (run base-r20, 4 threads). Its netlist, floorplan database, placed database and clock tree database came out
 byte for byte equal to release 1.3's clean-clone build (rel-13), so the route and finish stages were not run
 again: their stamps, which hash their inputs' content, were unchanged. The ECO level's stamp was unchanged
-too.
+too. The synthesis script changed once more for the grade's effort setting, and the base's netlist came out
+the same again. On a clean clone (cc-1) every stage of both released levels ran, and their synthesis, DEF,
+GDS and netlists equal rel-13's.
 
 First run
 ---------
