@@ -523,6 +523,15 @@ standard-cell area with taps):
      - -
      - -
      - -
+   * - eco1-s5, handoff-6
+     - the released ECO level (eco1-3) with the new constraints
+     - whole sign-off at the release bars (SIGNOFF PASS, 30 passed, figures as eco1-s4), then ``make handoff``:
+       all 19 checksums equal handoff-5
+     - +34.9
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 12,258
    * - cc-1
      - clean clone of 56f4534, 4 threads
      - ``make layouts``: base and ECO equal to rel-13, the grade equal to fast-2, byte for byte

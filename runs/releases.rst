@@ -37,9 +37,9 @@ with an empty build folder, and its hand-off views are built on that clone.
    * - 2.0, not named
      - -
      - as release 1.2, and the grade ``wasat_voq_fast``: fast-2
-     - the grade: signoff-fast-2 (working bars) and signoff-fast-3 (release bars), SIGNOFF PASS; the released levels: not run again, their
-       layouts equal release 1.3's (cc-1)
-     - the grade: handoff-fast-1; the released level: handoff-r20 (trial, checksums equal handoff-5)
+     - the grade: signoff-fast-2 (working bars) and signoff-fast-3 (release bars), SIGNOFF PASS; the ECO level: eco1-s5, SIGNOFF PASS; the base: not run
+       again, its layout equal to release 1.3's (cc-1)
+     - the grade: handoff-fast-1; the released level: handoff-6 (checksums equal handoff-5)
 
 Release 2.0 (under way)
 -----------------------
@@ -61,9 +61,12 @@ levels on a clean clone, about three and a half hours with one sign-off at a tim
   +5.3 ps, release 1.3's figures), then ``make handoff-views`` of the released level as a trial on it. All 19
   checksums equal release 1.3's handoff-5.
 
-Not run in this release: the whole sign-offs of the base and of the ECO level. Their layouts are release
-1.3's, and their constraints now take the period from the environment and read the same. ``make handoff``
-itself needs a passing whole sign-off of the ECO level, which the working build folder does not hold.
+- eco1-s5: the ECO level's whole sign-off at the release bars with the new constraints, SIGNOFF PASS with 30
+  checks passed and every figure as in release 1.3 (setup +34.9 ps, hold +5.3 ps, 74.8 mW). handoff-6: ``make
+  handoff`` after it, all 19 checksums equal handoff-5.
+
+Not run in this release: the base's whole sign-off. Its layout is release 1.3's, and its constraints now take
+the period from the environment and read the same.
 
 Release 1.3
 -----------
