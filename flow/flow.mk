@@ -28,13 +28,15 @@ SLOW_LIBS = $(foreach vt,L R SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t
 	SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
 	SEQ_$(vt)VT_SS_nldm_220123.lib)) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# ORFS, with the flow's results under the build folder.
+# ORFS, with the flow's results under the build folder. Its stage targets name their steps as goals of one
+# make, which run side by side under an inherited -j (make layouts builds two levels with -j 2): a step then
+# read the previous step's database before it was written. -j1 keeps each stage's steps in order.
 # DONT_USE_CELLS goes on the command line because the platform's config overwrites it: flops without a
 # scan twin, latches and clock gates stay out of every repair, as the platform's small cells do.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx*_ASAP7* DLLx*_ASAP7* ICG*
 RESULTS = $(BUILD)/orfs/results/asap7/$(DESIGN)/base
 STAMPS = $(BUILD)/stamps
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(BUILD)/orfs NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_FILES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 LAYOUT = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
