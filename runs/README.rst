@@ -540,6 +540,16 @@ standard-cell area with taps):
      - -
      - -
      - -
+   * - rel-20a
+     - clean clone of bd4f17d, 4 threads
+     - ``make signoff``, stopped after 30 min: in ``make layouts`` the base's floorplan step found no
+       synthesis database, since the flow's steps ran side by side under the layouts' ``-j 2``; c624263 runs
+       them in order
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The record of these runs is `Speed grade at 888 ps`_.
 

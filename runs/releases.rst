@@ -65,6 +65,15 @@ levels on a clean clone, about three and a half hours with one sign-off at a tim
   checks passed and every figure as in release 1.3 (setup +34.9 ps, hold +5.3 ps, 74.8 mW). handoff-6: ``make
   handoff`` after it, all 19 checksums equal handoff-5.
 
+- rel-20a: ``make signoff`` on a clean clone of bd4f17d, stopped after 30 minutes. Its first part,
+  ``make layouts``, failed: the base's floorplan stage stopped at once, since the synthesis database that it
+  reads did not exist yet. The flow's stage targets name their steps as goals of one make, and under
+  the ``-j 2`` with which ``make layouts`` builds the released chain and the grade side by side, the inherited
+  job slots let the floorplan step start before the step that writes that database. cc-1 had passed the same
+  logic by the order in which the slots fell. c624263 calls the flow with ``-j1``, so that each stage's
+  steps run in order, and changes no stage's input. A make of two goals under an inherited ``-j 3`` showed
+  the second goal running before the first without ``-j1`` and after it with.
+
 Not run in this release: the base's whole sign-off. Its layout is release 1.3's, and its constraints now take
 the period from the environment and read the same.
 
