@@ -7,10 +7,11 @@ SRAMs add 12,449 um2. A dash is a figure that the stage does not produce yet.
 
 The layout tools run at ``NUM_CORES`` threads, 4 by default. Routes route-11 to route-14, the flow of
 signoff-7 and handoff-2 ran at 8, and repeat-1, handoff-1r and the release runs signoff-9 and handoff-3 at the
-default 4. Route-15 ran at 8, and the ECO's runs and the release 1.2 runs signoff-11, eco1-s3, handoff-4
-and eco1-r1 at 4, as did the release 1.3 runs rel-13 and handoff-5. The thread counts of the runs before route-11 and of handoff-1 were not recorded. Repeat-1 rebuilt
-signoff-7's layout at 4 threads byte for byte, so the layout does not depend on the count. The sign-off
-command chooses its own parallelism.
+default 4. Route-15 ran at 8, and the ECO's runs and the release 1.2 runs signoff-11, eco1-s3, handoff-4 and
+eco1-r1 at 4, as did the release 1.3 runs rel-13 and handoff-5, and the release 2.0 run rel-20 (4 threads for
+each of its two layouts side by side). The thread counts of the runs before route-11 and of handoff-1 were not
+recorded. Repeat-1 rebuilt signoff-7's layout at 4 threads byte for byte, so that layout does not depend on the
+count; the grade's does (`Speed grade at 888 ps`_). The sign-off command chooses its own parallelism.
 
 .. list-table::
    :header-rows: 1
@@ -550,8 +551,18 @@ standard-cell area with taps):
      - -
      - -
      - -
+   * - rel-20 (signoff-13, eco1-s6, signoff-fast-4), handoff-7, handoff-fast-2
+     - clean clone of release 2.0 (c624263) at 4 threads a layout; the three layouts rebuilt byte for byte
+     - ``make signoff`` exits 0 in 158 min: all three levels SIGNOFF PASS at the release bars, every own check
+       passes, the four proofs EQUIVALENT, the netlist runs pass; ``make handoff`` (19 checksums equal to
+       handoff-5) and the grade's hand-off (equal to handoff-fast-1, LEF equal to the released one)
+     - +34.9 (ECO), +35.7 (base), +37.8 (grade)
+     - +5.3, +5.3, +4.4 (FF)
+     - 0
+     - 0
+     - 12,258 (ECO), 12,272 (grade)
 
-The record of these runs is `Speed grade at 888 ps`_.
+The record of these runs is `Speed grade at 888 ps`_, and of cc-1, rel-20a and rel-20 `Releases`_.
 
 .. _Speed grade at 888 ps: speed_grade.rst
 

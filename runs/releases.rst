@@ -34,19 +34,53 @@ with an empty build folder, and its hand-off views are built on that clone.
      - as release 1.2
      - signoff-12 (base) and eco1-s4 (ECO), SIGNOFF PASS, both in one ``make signoff`` that exits 0
      - handoff-5
-   * - 2.0, not named
-     - -
+   * - 2.0
+     - c624263
      - as release 1.2, and the grade ``wasat_voq_fast``: fast-2
-     - the grade: signoff-fast-2 (working bars) and signoff-fast-3 (release bars), SIGNOFF PASS; the ECO level: eco1-s5, SIGNOFF PASS; the base: not run
-       again, its layout equal to release 1.3's (cc-1)
-     - the grade: handoff-fast-1; the released level: handoff-6 (checksums equal handoff-5)
+     - signoff-13 (base), eco1-s6 (ECO) and signoff-fast-4 (grade), SIGNOFF PASS, all three in one ``make
+       signoff`` that exits 0 (rel-20)
+     - the released level: handoff-7 (checksums equal handoff-5); the grade: handoff-fast-2 (checksums
+       equal handoff-fast-1)
 
-Release 2.0 (under way)
------------------------
+Release 2.0
+-----------
 
-Release 2.0 adds the 1.125 GHz grade ``wasat_voq_fast``, the released function laid out anew at 888 ps on the
-released outline (runs/speed_grade.rst). It is not named yet, because the whole ``make signoff`` of the three
-levels on a clean clone, about three and a half hours with one sign-off at a time, has not run. What ran:
+Release 2.0 is commit c624263. It adds the 1.125 GHz grade ``wasat_voq_fast``, the released function laid out
+anew at 888 ps on the released outline (runs/speed_grade.rst). The released levels are unchanged: their
+constraints take the period from the environment and read the same at 941 ps, and their layouts are release
+1.3's byte for byte.
+
+Reproduction on a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We cloned c624263 with an empty build folder and ran ``make signoff`` with no options (4 threads a layout,
+the released chain and the grade side by side), in 158 minutes with exit status 0 (run rel-20). The three
+layouts were written within 6 minutes; the three sign-offs then ran one at a time.
+
+- The rebuilt layouts equal the working build byte for byte: the base's and the ECO level's synthesis, DEF,
+  GDS and netlist equal release 1.3's (rel-13), and the grade's equal fast-2's.
+- The base gives SIGNOFF PASS at the release bars (run signoff-13), 29 checks passed and 5 not applicable,
+  with setup +35.7 ps and hold +5.3 ps: the figures of signoff-12, now under the constraints that take the
+  period from the environment.
+- The ECO level gives SIGNOFF PASS at the release bars (run eco1-s6), 30 checks passed, with every figure as
+  eco1-s4 and eco1-s5 (setup +34.9 ps, hold +5.3 ps, 74.8 mW).
+- The grade gives SIGNOFF PASS at the release bars (run signoff-fast-4), 29 checks passed, with every figure
+  as signoff-fast-2 and -3 (setup +37.8 ps, hold +4.4 ps, 77.8 mW, 845 beats, 1,000 cells, hits in 4 cycles).
+- The own checks pass at all three levels: targets, the clock report at SS and FF, the scan shift and the
+  four-state runs; the ECO level's three equivalence proofs and the grade's proof are EQUIVALENT.
+- ``make netlist-bench`` passes the reset runs on both released netlists and ``test=hbm_base`` on the ECO's,
+  at 1 ps and at a forced 10 ps, and ``make netlist-bench-fast`` passes the same runs on the grade's.
+- ``make handoff`` (run handoff-7) repeats all 19 of release 1.3's checksums (handoff-5), and its model
+  checks pass. The grade's hand-off (run handoff-fast-2) gives the same 19 checksums as handoff-fast-1, its
+  model checks pass, and ``make lef-compare`` finds its LEF abstract equal to the released one (1,272 pins,
+  1,306 obstruction rectangles).
+
+The lines of the three sign-offs are in runs/excerpts/ (signoff-13.txt, eco1-s6.txt and signoff-fast-4.txt),
+and the own checks, proofs, netlist runs and hand-offs, with the comparisons made after the run, in
+own-checks-rel-20.txt.
+
+Runs on the way
+~~~~~~~~~~~~~~~
 
 - cc-1: ``make layouts`` on a clean clone of 56f4534 at 4 threads. The base's and the ECO level's synthesis,
   DEF, GDS and netlist equal release 1.3's (rel-13) byte for byte, and the grade's equal fast-2's. The first
@@ -74,8 +108,7 @@ levels on a clean clone, about three and a half hours with one sign-off at a tim
   steps run in order, and changes no stage's input. A make of two goals under an inherited ``-j 3`` showed
   the second goal running before the first without ``-j1`` and after it with.
 
-Not run in this release: the base's whole sign-off. Its layout is release 1.3's, and its constraints now take
-the period from the environment and read the same.
+The base's whole sign-off, which had not run again before rel-20, runs in it (signoff-13).
 
 Release 1.3
 -----------

@@ -264,6 +264,15 @@ through the ECO stage. It found no setup and no hold miss in either mode. The re
 endpoints that meet hold by under its margin of 3 ps with 158 buffers, which would need a detailed route of
 their nets. Its result is not used, since the sign-off passes on fast-2 as routed.
 
+In the release run
+------------------
+
+``make signoff`` on a clean clone of release 2.0 (c624263, run rel-20) rebuilt the grade from synthesis at 4
+threads, beside the released chain, and its netlist, DEF and GDS equal fast-2's byte for byte. Its sign-off
+there, signoff-fast-4, is SIGNOFF PASS at the release bars with every figure of signoff-fast-2 and -3, the own
+checks, the proof and the netlist runs pass again, and the hand-off (handoff-fast-2) gives handoff-fast-1's
+19 checksums (runs/releases.rst, Release 2.0).
+
 Not used
 --------
 
