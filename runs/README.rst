@@ -561,6 +561,24 @@ standard-cell area with taps):
      - 0
      - 0
      - 12,258 (ECO), 12,272 (grade)
+   * - place-fast-2
+     - fast-2's placed database
+     - ``make fast-place-report`` for the grade's before-and-after table: 571 failing endpoints with ideal
+       clocks and a TNS of -16.4 ns, worst on ``u_tail_cache.token_read_pointer``
+     - -88.0
+     - +24.4 (ideal clocks)
+     - -
+     - -
+     - 11,754
+   * - ci-4
+     - fresh clone of fa57dac, empty HOME
+     - ``bash .ci/run``: 15 of 15 steps pass in 13 min (a first start with the whole environment emptied, not
+       only HOME, found no ORFS folder, failed its flow steps and is not counted)
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The record of these runs is `Speed grade at 888 ps`_, and of cc-1, rel-20a and rel-20 `Releases`_.
 

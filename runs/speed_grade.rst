@@ -176,6 +176,48 @@ try_g's netlist with 200 rounds ended with three. Neither is part of the flow.
 The grade's settings (``flow/config_fast.mk`` and the effort in ``flow/fast.mk``) are try_i's. Run fast-2
 built them from the committed files and gave a DEF and GDS byte for byte equal to try_i's.
 
+Closure, before and after
+-------------------------
+
+fast-1 is the base's settings at 888 ps, fast-2 the grade's. The placement figures of fast-2 come from ``make
+fast-place-report`` on its placed database (run place-fast-2, after the release run), with ideal clocks at
+SS as for fast-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fast-1 (before)
+     - fast-2 (after)
+   * - Settings
+     - synthesis at the default effort, placement density 0.62, setup repair margin 15 ps, 8 threads
+     - synthesis at high effort, density 0.55, margin 25 ps, 4 threads
+   * - Cells after synthesis
+     - 74,063
+     - 71,231
+   * - Placement: worst setup slack, TNS, failing endpoints
+     - -74.1 ps, -24.5 ns, 612
+     - -88.0 ps, -16.4 ns, 571
+   * - The flow's final report, setup
+     - +16.4 ps
+     - +28.1 ps
+   * - Sign-off setup at SS, hold at FF
+     - +21.8 ps, +5.1 ps (slack-1)
+     - +37.8 ps, +4.4 ps (signoff-fast-3, signoff-fast-4)
+   * - Standard-cell area, utilization
+     - 12,493 um2, 54.50% (at the bound)
+     - 12,409 um2, 54.32%
+   * - SLVT share of cells
+     - 20.1%
+     - 16.7%
+   * - Gcell edges over the adjusted capacity after the last global route
+     - 1
+     - 0
+
+fast-2's worst placed path is a new one: ``u_tail_cache.token_read_pointer`` back to itself, 26 stages with
+47 ps of wire, which the lower density spread out; the queue-state classes of fast-1 remain below it, at up to
+-67.7 ps. The repairs after the tree closed every class, as in fast-1.
+
 Checks on fast-2
 ----------------
 
