@@ -455,10 +455,11 @@ Speed grade at 888 ps
 ``wasat_voq_fast`` is the same slice at 1.125 GHz (``clk_core`` at 888 ps), for line cards that run the
 packet buffer faster. It is a drop-in for the released block: the same function, the ``HBM_BASE`` guard
 included, and the same outline, pins, supply pins, SRAM placement, power grid and clock trunk. It is a layout
-of its own from synthesis on, so its cells, routes, spare cells and scan chain order are its own. Its figures
-come from run fast-2, signed off in signoff-fast-2 and at the release bars in signoff-fast-3, and its views are built by ``make
-handoff-fast`` into ``build/wasat_voq_fast/handoff`` (run handoff-fast-1), with the same files and names as the
-released views.
+of its own from synthesis on, so its cells, routes, spare cells and scan chain order are its own. It is part
+of release 2.0 (commit c624263). Its figures come from run fast-2, signed off in signoff-fast-2 and at the
+release bars in signoff-fast-3, and again in the release run on a clean clone (signoff-fast-4). Its views are
+built by ``make handoff-fast`` into ``build/wasat_voq_fast/handoff`` (runs handoff-fast-1 and handoff-fast-2,
+with equal checksums), with the same files and names as the released views.
 
 What the top level can keep from the released block:
 
