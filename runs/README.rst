@@ -561,6 +561,15 @@ standard-cell area with taps):
      - 0
      - 0
      - 12,258 (ECO), 12,272 (grade)
+   * - port-latency-rel20
+     - the clone of rel-20, after it
+     - ``make port-latency-fast``: the released level's reports, then ``doc/port_latency_fast.rst`` byte for
+       byte as committed
+     - -
+     - -
+     - -
+     - -
+     - -
    * - place-fast-2
      - fast-2's placed database
      - ``make fast-place-report`` for the grade's before-and-after table: 571 failing endpoints with ideal

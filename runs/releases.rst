@@ -75,6 +75,10 @@ layouts were written within 6 minutes; the three sign-offs then ran one at a tim
   model checks pass, and ``make lef-compare`` finds its LEF abstract equal to the released one (1,272 pins,
   1,306 obstruction rectangles).
 
+``make signoff`` does not make the per-port clock latency tables. On the same clone after rel-20, ``make
+port-latency-fast LATENCY_RUN=signoff-fast-3`` (run port-latency-rel20, 51 s) made the released level's
+reports first and then wrote ``doc/port_latency_fast.rst`` byte for byte as committed.
+
 The lines of the three sign-offs are in runs/excerpts/ (signoff-13.txt, eco1-s6.txt and signoff-fast-4.txt),
 and the own checks, proofs, netlist runs and hand-offs, with the comparisons made after the run, in
 own-checks-rel-20.txt.
