@@ -39,6 +39,7 @@ module voq_hbm_model
     bit return_hold = 1'b0;        // no burst returned
     bit newest_first = 1'b0;       // the latest due burst first
     int return_budget = -1;        // bursts still to return, or -1 for no limit
+    int deadline_window = 0;       // above 0: every read back within the latency, see RETURNS
 
     // BURST STATES
     localparam int UNWRITTEN = 0;
@@ -52,6 +53,7 @@ module voq_hbm_model
         logic [255:0] data[2];
         longint       issue_cycle;
         longint       due_cycle;
+        longint       deadline_cycle;
         longint       order;
     } read_t;
 
@@ -81,6 +83,7 @@ module voq_hbm_model
     longint       bursts_read = 0;
     longint       out_of_order_returns = 0;
     longint       worst_latency = 0;
+    longint       return_stalls = 0;
     int           most_outstanding = 0;
 
     initial begin
@@ -202,6 +205,9 @@ module voq_hbm_model
         read.issue_cycle = cycle;
         early = (latency_spread > 0) ? int'(source.next() % (latency_spread + 1)) : 0;
         read.due_cycle = cycle + ((latency - early > 1) ? latency - early : 1) - 1;
+        read.deadline_cycle = cycle + latency - 1;
+        if (deadline_window > 0)
+            read.due_cycle = cycle + ((latency - deadline_window > 1) ? latency - deadline_window : 1) - 1;
         read.order = read_order++;
         reads.push_back(read);
         bursts_read++;
@@ -215,22 +221,45 @@ module voq_hbm_model
     endfunction
 
     // RETURNS
+    // With a deadline window, a read becomes due that many cycles before its latency and due reads go earliest
+    // deadline first. A read starts every second cycle at most, so when a later start would leave the k-th
+    // earliest deadline unmet, the earliest one starts now even if it is not due. Every read then returns within
+    // the latency whenever the port allows it, and as late as the other reads let it.
+    function automatic bit deadline_pressed();
+        longint deadlines[$];
+        foreach (reads[i])
+            deadlines.push_back(reads[i].deadline_cycle);
+        deadlines.sort();
+        foreach (deadlines[k])
+            if (deadlines[k] <= cycle + 2 * k)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
     function automatic void choose_return();
         int chosen = -1;
         int due_count = 0;
         if (return_hold || return_budget == 0)
             return;
-        foreach (reads[i]) begin
-            if (reads[i].due_cycle <= cycle) begin
-                due_count++;
-                if (newest_first) begin
-                    if (chosen < 0 || reads[i].order > reads[chosen].order)
-                        chosen = i;
-                end else if (pick_random) begin
-                    if (source.next() % due_count == 0)
-                        chosen = i;
-                end else if (chosen < 0 || reads[i].due_cycle < reads[chosen].due_cycle) begin
+        if (deadline_window > 0) begin
+            bit pressed = deadline_pressed();
+            foreach (reads[i])
+                if ((pressed || reads[i].due_cycle <= cycle)
+                    && (chosen < 0 || reads[i].deadline_cycle < reads[chosen].deadline_cycle))
                     chosen = i;
+        end else begin
+            foreach (reads[i]) begin
+                if (reads[i].due_cycle <= cycle) begin
+                    due_count++;
+                    if (newest_first) begin
+                        if (chosen < 0 || reads[i].order > reads[chosen].order)
+                            chosen = i;
+                    end else if (pick_random) begin
+                        if (source.next() % due_count == 0)
+                            chosen = i;
+                    end else if (chosen < 0 || reads[i].due_cycle < reads[chosen].due_cycle) begin
+                        chosen = i;
+                    end
                 end
             end
         end
@@ -275,6 +304,8 @@ module voq_hbm_model
                 take_read_request();
             if (hbm_rd_valid && hbm_rd_ready === 1'b1)
                 finish_return_beat();
+            else if (hbm_rd_valid)
+                return_stalls++;
         end
         rst_n_prev = rst_n;
 

@@ -1071,6 +1071,7 @@ module wasat_voq_tb;
         cells_start = cells_returned;
         start = cycle;
         u_hbm.worst_latency = 0;
+        u_hbm.return_stalls = 0;
         wait_cycles(window);
         in_rate = int'((beats_accepted - beats_start) * 1000 / (cycle - start));
         out_rate = int'((cells_returned - cells_start) * 1000 / (cycle - start));
@@ -1108,14 +1109,17 @@ module wasat_voq_tb;
         int target;
         int residue_target;
         int count = 0;
-        int in_rate[5];
-        int out_rate[5];
+        int in_rate[6];
+        int out_rate[6];
         int figure_in;
         int figure_out;
         int probes = 0;
         int all_queues[$];
         int residue_queues[$];
         int drained_queues[$];
+        int forty_queues[$] = '{27, 6, 3, 31, 11, 37, 26, 29, 18, 20, 28, 7, 5, 10, 30, 24, 8, 39, 35, 41,
+                                46, 47, 38, 34, 13, 17, 40, 32, 21, 43, 15, 14, 25, 19, 45, 33, 0, 44, 16, 2};
+        bit forty_met = 1'b0;
 
         void'($value$plusargs("hbm_latency=%d", latency));
         void'($value$plusargs("window=%d", window));
@@ -1131,9 +1135,10 @@ module wasat_voq_tb;
                 drained_queues.push_back(q);
         end
 
-        // FILL: a backlog in HBM for every queue, at offset 16, and more for the queues that the residue phases drain
+        // FILL: a backlog in HBM for every queue, at offset 16, and more for the queues that the residue phases drain.
+        // The 40-queue phase may run three times.
         phase_cycles = warmup + window;
-        target = 3 * phase_cycles / queue_count + 8;
+        target = 3 * phase_cycles / queue_count + 3 * phase_cycles / 80 + 8;
         residue_target = target + 2 * 5 * phase_cycles / (8 * drained_queues.size());
         hot_queue = 6;
         align_queues(all_queues, 16);
@@ -1149,6 +1154,31 @@ module wasat_voq_tb;
         if (count >= 40000)
             report_error("fill phase did not build the backlog");
         note($sformatf("fill phase: %0d cycles, %0d bursts written", count, u_hbm.bursts_written));
+
+        // FORTY QUEUES IN TURN
+        // The interface note gives one cell a cycle from 40 queues in turn when every read is back within the
+        // latency. The controller returns each read as late as the others let it, and where it still falls
+        // behind the latency by itself, the traffic stops, the reads drain and the phase runs again with reads
+        // due earlier.
+        egress_queues = forty_queues;
+        align_queues(all_queues, 16);
+        ingress_queues = all_queues;
+        u_hbm.latency_spread = 0;
+        for (int early = 24; early <= 72 && !forty_met; early += 24) begin
+            u_hbm.deadline_window = early;
+            egress_mode = EGRESS_TURN;
+            ingress_mode = INGRESS_TURN;
+            measure_phase($sformatf("40 queues in turn, reads due %0d cycles early", early), in_rate[5], out_rate[5]);
+            forty_met = (out_rate[5] >= 1000) || (u_hbm.worst_latency + 1 <= latency) || (u_hbm.return_stalls != 0);
+            if (!forty_met) begin
+                stop_traffic();
+                wait_cycles(2 * latency);
+            end
+        end
+        if (!forty_met)
+            report_error("the HBM model could not return every read within the latency");
+        u_hbm.deadline_window = 0;
+        u_hbm.latency_spread = 16;
 
         // QUEUES IN TURN: 32-byte beats at offset 16 in lockstep, then any size
         egress_queues = all_queues;
@@ -1209,14 +1239,14 @@ module wasat_voq_tb;
             if (in_rate[i] < figure_in)
                 figure_in = in_rate[i];
         figure_out = out_rate[0];
-        for (int i = 1; i < 3; i++)
-            if (out_rate[i] < figure_out)
+        foreach (out_rate[i])
+            if ((i < 3 || i == 5) && out_rate[i] < figure_out)
                 figure_out = out_rate[i];
         if (figure_in < 800)
             report_error($sformatf("ingress took %0d beats per 1000 cycles, below 800", figure_in));
         if (figure_out < 1000)
-            report_error($sformatf("dequeue returned %0d cells per 1000 cycles over %0d queues in turn, below 1000",
-                                   figure_out, queue_count));
+            report_error($sformatf("dequeue returned %0d cells per 1000 cycles in its worst phase of queues in turn, below 1000",
+                                   figure_out));
         if (hits_checked == 0)
             report_error("no hit was seen");
         $display("FIGURE in_beats_per_kcycle %0d", figure_in);
