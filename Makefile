@@ -94,3 +94,46 @@ handoff-selftest:
 port-latency-eco1:
 	@$(MAKE) --no-print-directory port-latency LATENCY_LAYOUT=$(ECO1_RESULTS)/6_final.odb \
 		LATENCY_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(DESIGN)_$(ECO1) LATENCY_REPORTS=$(ECO1_BUILD)/reports/port_latency
+
+# REFILL RATE SELF-TEST
+# The workload's first phase, 40 queues in turn with every read back within the HBM latency, on a copy of the
+# RTL whose refill request queue has room only below two requests, so that the arbiter issues at most two
+# reads in three cycles. At 941 ps with 96 HBM cycles, and at 888 ps with 102, the copy must end in BENCH FAIL
+# on the dequeue figure, and the sources as they are must give 1000 cells per 1000 cycles in that phase.
+REFILL_BUILD ?= build/bench_refill
+refill_fault = s/assign queue_room = (32'(request_count) + 32'(read_event)) < 3;/assign queue_room = (32'(request_count) + 32'(read_event)) < 2;/
+REFILL_GRADES = 0.941:96 0.888:102
+
+.PHONY: bench-refill-selftest
+bench-refill-selftest:
+	@failed=0; \
+	for build in fault mended; do \
+		dir=$(REFILL_BUILD)/$$build; \
+		rm -rf $$dir && mkdir -p $$dir/rtl $$dir/logs && cp rtl/*.sv $$dir/rtl/; \
+		if [ $$build = fault ]; then \
+			sed -i -e "$(refill_fault)" $$dir/rtl/voq_refill.sv; \
+			if cmp -s rtl/voq_refill.sv $$dir/rtl/voq_refill.sv; then echo "fault: it did not apply"; exit 1; fi; \
+		fi; \
+		rtl=$$(echo "$(BENCH_RTL)" | sed "s#rtl/#$$dir/rtl/#g"); \
+		verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) -o bench --Mdir $$dir/obj \
+			$$rtl $(BENCH_CELLS) $(BENCH_FILES) > $$dir/logs/build.log 2>&1 \
+			|| { grep -m 20 "%Error" $$dir/logs/build.log; exit 1; }; \
+		for grade in $(REFILL_GRADES); do \
+			period=$${grade%%:*}; latency=$${grade#*:}; \
+			log=$$dir/logs/workload_$$latency.log; \
+			$$dir/obj/bench +verilator+seed+1 +test=workload +hbm_latency=$$latency +period_ns=$$period > $$log 2>&1; \
+			verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+			phase=$$(grep -m 1 -o "phase 40 queues in turn, reads due 24 cycles early: [0-9]* beats and [0-9]* cells" $$log); \
+			cells=$$(echo "$$phase" | sed -n 's/.* and \([0-9]*\) cells$$/\1/p'); \
+			echo "$$build at $$period ns, $$latency HBM cycles: $${verdict:-no verdict}; $${phase:-no 40-queue phase}"; \
+			if [ -z "$$cells" ]; then failed=1; \
+			elif [ $$build = fault ]; then \
+				if [ "$${verdict%%:*}" != "BENCH FAIL" ] || [ $$cells -ge 1000 ] \
+					|| ! grep -q "^ERROR .*dequeue returned" $$log; then \
+					echo "  the fault must fail the dequeue figure"; failed=1; fi; \
+			elif [ "$$verdict" != "BENCH PASS" ] || [ $$cells -lt 1000 ]; then \
+				echo "  the sources must give 1000 cells"; failed=1; \
+			fi; \
+		done; \
+	done; \
+	exit $$failed

@@ -572,6 +572,7 @@ keeps its ready inputs high and returns every read within L cycles (HBM read por
   queue's cells 2j and 2j + 1 is issued only once cell 2j - 3 has left, and it must return before the
   queue's next requests reach cell 2j, three turns later. With N queues in turn that needs 3N cycles to
   cover the read latency and the slice's own pipeline of up to 15 cycles, so 3N >= L + 15 (table below).
+  Queues in turn make their reads due together, and the slice sends them at up to one read request a cycle.
 - With fewer queues in turn, requests wait for their reads and miss. A miss returns nothing in its own slot
   and later takes a slot in which no request is taken, so every miss costs one cell of throughput. Sixteen
   queues of one residue mod 4, each with its cells in HBM, get at most 500 cells per 1,000 cycles.

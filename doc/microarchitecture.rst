@@ -260,7 +260,11 @@ The refill arbiter picks, in the same order of waiting misses first, a queue wit
 ``ext_rd``, at most two head slots used and fewer than two reads out, and sits it out for one cycle after its
 own read. At the edge of the pick ``head_res`` moves by two and ``reads_out`` by one, and the queue state keeps a
 one-hot copy of the grant. In the next cycle the address and the tag ``{queue, first slot}`` are formed from the
-pointers, which that copy selects, and the request enters a queue of two in front of the port. The return buffer has three entries and takes beats straight from the port. Two entries would
+pointers, which that copy selects, and the request enters a queue of four in front of the port. The arbiter
+picks while that queue holds fewer than three requests, counting the one of the last edge, so it issues a
+read every cycle while the port takes requests and the queue fills to three while the port waits. Queues in
+turn free their head slots in the same turn, so their reads fall due together and must leave at that rate.
+The return buffer has three entries and takes beats straight from the port. Two entries would
 be enough for the rate if every cell went to the head at once, and the third covers the cycle in which the
 dequeue reads the newest cell's head bank, which would otherwise stall the port. ``hbm_rd_ready`` is a
 ``clk_free`` flop that is high only while an entry will be free after the next edge, counting a capture at
@@ -391,7 +395,7 @@ Flops
    * - ``voq_spill``
      - 1,705
    * - ``voq_refill``
-     - 934
+     - 1,008
    * - ``voq_ingress``
      - 846
    * - ``voq_dequeue``
@@ -405,7 +409,7 @@ Flops
    * - ``voq_head_cache``
      - 7
    * - Total
-     - 11,663
+     - 11,737
 
 These are Yosys counts of the RTL before synthesis. About 390 flops are on ``clk_free`` and ``pclk_root``
 (the APB registers, the dequeue port and resolve stages, the ready flops, the status register and the enable
@@ -453,18 +457,23 @@ hit, a lone request after an idle gap included. It also measures these rates:
      - 0.876
      - 0.999
    * - 16 queues of one residue mod 4, in and out
-     - 0.842
-     - 0.586
+     - 0.840
+     - 0.585
    * - One hot queue in spill mode, all queues requested
-     - 0.995
-     - 0.999
+     - 0.984
+     - 0.997
    * - One queue, one-byte beats, all queues requested
      - 1.000
-     - 0.927
+     - 0.878
    * - Random queues and sizes, HBM ready 60%, returns out of order
-     - 0.953
-     - 0.862
+     - 0.951
+     - 0.885
 
-Every hit of these runs (12,485) returned in 4 cycles. With 40 queues in turn the HBM return port is busy in
-every cycle, so the stand-in's base latency is set low enough that its own queueing keeps every read within
-96 cycles.
+Every hit of these runs (12,506) returned in 4 cycles (run unit-core-r29). With 40 queues in turn the HBM
+return port is busy in every cycle, so the stand-in's base latency is set low enough that its own queueing
+keeps every read within 96 cycles.
+
+The stand-in returns reads in the order they were issued, one beat a cycle. Where requests to all queues load
+its return port beyond that, a read that the arbiter issued waits in the stand-in, where a later miss of
+another queue can no longer pass it. In the one-byte row reads then return after up to 120 cycles, beyond L,
+and misses hold the row to 0.878 cells a cycle.

@@ -137,7 +137,11 @@ the round trip (refill arbiter, request register, return buffer, head write, deq
 cycles. A read needs two free head slots, so with four slots the read of a queue's cells 2j and 2j + 1 is
 issued once cell 2j - 3 has left. With N queues requested in turn, cell 2j is requested 3N cycles after cell
 2j - 3, so hits need 3N >= L + 15 = 111, or N >= 37. We specify at least 40 queues in turn for one cell a
-cycle.
+cycle. Queues requested in turn free their head slots in the same turn, so N reads fall due within about N
+cycles, and the budget holds only if the refill arbiter issues one read a cycle while the HBM read port takes
+requests. The request queue in front of the port therefore has four entries. The testbench's phase of 40
+queues in turn, with every read back within L, gives 1,000 cells per 1,000 cycles at 96 and at 102 HBM
+cycles (run bench-r29).
 
 With fewer queues the requests wait for their reads. A miss returns nothing in its own slot and later takes a
 slot in which no request is taken, so each miss costs one cell. Sixteen queues of one residue mod 4, all fed
@@ -174,11 +178,11 @@ Size
 
 The first full synthesis gives 72,349 cells with 11,317 registers, and placement 84,313 cells and 4,727
 taps, against the 50,000 cells first planned. The queue state (5,151 flops) and the tail write buffers are
-most of the difference. ``NUM_QUEUES`` at 48 gives 65,363 synthesized cells, but the workload then returns
-995 cells per 1,000 cycles, because a queue's refill read has only 3 x 48 = 144 cycles and a fully loaded
-HBM return port stretches reads to 122. The requirement keeps the throughput unchanged, so the build stays
-at 64 queues and the planned size is the measured one: about 85,000 placed cells, under the ceiling of
-100,000.
+most of the difference. ``NUM_QUEUES`` at 48 gives 65,363 synthesized cells. The workload then returns 1,000
+cells per 1,000 cycles at 941 ps with 96 HBM cycles, but 998 at 888 ps with 102, because a queue's refill
+read has only 3 x 48 = 144 cycles and the testbench's fully loaded HBM return port stretches reads to 140
+(run q48-r29). The requirement keeps the throughput unchanged, so the build stays at 64 queues and the
+planned size is the measured one: about 85,000 placed cells, under the ceiling of 100,000.
 
 Ports
 ~~~~~

@@ -62,10 +62,10 @@ module voq_refill #(
     logic                  queue_room;
 
     // REQUEST QUEUE
-    logic [1:0][27:0]      request_addr;
-    logic [1:0][7:0]       request_tag;
-    logic                  request_head;
-    logic [1:0]            request_count;
+    logic [3:0][27:0]      request_addr;
+    logic [3:0][7:0]       request_tag;
+    logic [1:0]            request_head;
+    logic [2:0]            request_count;
     logic                  port_free;
     logic                  port_load;
     logic                  push;
@@ -107,7 +107,12 @@ module voq_refill #(
     // A queue with an unread burst, two free head slots and fewer than two
     // reads out. The queue read at the last edge sits out one cycle, because
     // its unread flag follows its read pointer a cycle later.
-    assign queue_room = (32'(request_count) + 32'(read_event)) < 2;
+    // The request queue has room while it holds, with the decision of the
+    // last edge, fewer than three requests. An entry reaches the port register
+    // in the cycle after its push, so in a cycle with the port open it holds
+    // one and the decision of the last edge is the second: the arbiter issues
+    // every cycle. With the port closed it fills to three of its four entries.
+    assign queue_room = (32'(request_count) + 32'(read_event)) < 3;
 
     always_comb begin
         for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -159,7 +164,7 @@ module voq_refill #(
     // Every request passes the queue, so hbm_rd_req_ready only steers the
     // port register and the queue's head.
     assign port_free = ~hbm_rd_req_valid | hbm_rd_req_ready;
-    assign port_load = port_free & (request_count != 2'd0);
+    assign port_load = port_free & (request_count != 3'd0);
     assign push = read_event;
 
     always_ff @(posedge gclk_mem) begin
@@ -169,9 +174,9 @@ module voq_refill #(
             hbm_rd_req_valid <= 1'b0;
         end else begin
             if (port_load) begin
-                request_head <= ~request_head;
+                request_head <= request_head + 2'd1;
             end
-            request_count <= request_count + 2'(push) - 2'(port_load);
+            request_count <= request_count + 3'(push) - 3'(port_load);
             if (port_load) begin
                 hbm_rd_req_valid <= 1'b1;
             end else if (port_free) begin
@@ -182,8 +187,8 @@ module voq_refill #(
 
     always_ff @(posedge gclk_mem) begin
         if (push) begin
-            request_addr[request_head ^ request_count[0]] <= new_addr;
-            request_tag[request_head ^ request_count[0]] <= new_tag;
+            request_addr[request_head + request_count[1:0]] <= new_addr;
+            request_tag[request_head + request_count[1:0]] <= new_tag;
         end
         if (port_load) begin
             hbm_rd_req_addr <= request_addr[request_head];
@@ -259,6 +264,6 @@ module voq_refill #(
         end
     end
 
-    assign busy = read_event | (request_count != 2'd0) | hbm_rd_req_valid | (entry_full != '0) | return_event | (eligible != '0);
+    assign busy = read_event | (request_count != 3'd0) | hbm_rd_req_valid | (entry_full != '0) | return_event | (eligible != '0);
 
 endmodule

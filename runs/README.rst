@@ -588,6 +588,15 @@ standard-cell area with taps):
      - -
      - -
      - -
+   * - bench-r29, unit-core-r29, q48-r29
+     - commit of the four-entry refill request queue
+     - ``make bench`` and ``make bench-refill-selftest`` (the 40-queue phase at 1,000 cells at both grades, 976
+       and 952 with release 2.0's arbiter), the whole-slice unit run, and the workload of a 48-queue build
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The record of these runs is `Speed grade at 888 ps`_, and of cc-1, rel-20a and rel-20 `Releases`_.
 
@@ -611,6 +620,10 @@ The record of bench-edges-1 and src-13a/b is `Reset edges in the netlist runs`_,
 .. _Equivalence of the ECO level: eco_equivalence.rst
 
 .. _Spare cells and the first ECO: spares_eco.rst
+
+The record of bench-r29 to q48-r29 is `Refill read rate`_.
+
+.. _Refill read rate: refill_rate.rst
 
 The closed and open items, release notes and clean-clone runs of each release are in `Releases`_.
 
