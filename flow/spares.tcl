@@ -105,6 +105,7 @@ set skipped 0
 set cells 0
 set area 0
 set flops_by_region {}
+set cluster_places {}
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$x_first + $column * $pitch}]
@@ -182,12 +183,49 @@ for {set row 0} {$row < $rows} {incr row} {
         }
         $low setDoNotTouch 1
         $high setDoNotTouch 1
+        lappend cluster_places [list $x $y $prefix $regions]
         incr clusters
     }
 }
 
+# REGIONS WITHOUT A SPARE FLOP
+# A region whose flops lead in no square (the few pclk flops, say) takes over the last flop of the cluster
+# nearest to the centre of its flops.
 foreach region [lsort -unique [dict values $region_names]] {
-    if {![dict exists $flops_by_region $region]} {
+    if {[dict exists $flops_by_region $region]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach place $flop_places {
+        lassign $place flop_x flop_y flop_region
+        if {$flop_region eq $region} {
+            set sum_x [expr {$sum_x + $flop_x}]
+            set sum_y [expr {$sum_y + $flop_y}]
+            incr count
+        }
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set last [expr {$::env(SPARE_FLOPS) - 1}]
+    set nearest {}
+    foreach place $cluster_places {
+        lassign $place x y prefix regions
+        lappend nearest [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $prefix \
+            [lindex $regions [expr {min($last, 1)}]]]
+    }
+    lassign [lindex [lsort -real -index 0 $nearest] 0] distance prefix previous
+    set inst [$block findInst ${prefix}_flop_$last]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [dict get $region_nets $region]
+    dict incr flops_by_region $previous -1
+    dict incr flops_by_region $region
+    puts "Spares: ${prefix}_flop_$last moved from $previous to $region, [format %.1f [expr {$distance / [$block getDbUnitsPerMicron]}]] um from the centre of its flops"
+}
+
+foreach region [lsort -unique [dict values $region_names]] {
+    if {![dict exists $flops_by_region $region] || [dict get $flops_by_region $region] == 0} {
         error "Spares: no spare flop on clock region $region"
     }
 }
