@@ -23,19 +23,20 @@ signoff-sources:
 	cd $(PROJECT_ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/sources
 
 # FULL SIGN-OFF
-# All three levels from the sources to GDS: the base with its spare cells, the ECO on its routed database,
-# and the 1.125 GHz grade from its own synthesis. The layouts are built side by side, NUM_CORES threads each;
-# the sign-off runs follow one at a time, since one run takes most of the machine's memory. Each level gets
-# the sign-off command and the project's own checks of the targets that the command does not measure. The
-# released level's hand-off views are made before the grade's sign-off, whose LEF abstract is compared with
-# them, and the main bench's reset runs go through the released netlists at the bench's 1 ps step and at the
-# cell models' 10 ps. Every part runs, and the target fails if any of them fails.
+# All three levels from the sources to GDS: the base with its spare cells, the ECO level (the base with the
+# HBM base guard) and the 1.125 GHz grade, each from its own synthesis. The layouts are built side by side,
+# NUM_CORES threads each; the sign-off runs follow one at a time, since one run takes most of the machine's
+# memory. Each level gets the sign-off command and the project's own checks of the targets that the command
+# does not measure. The released level's hand-off views are made before the grade's sign-off, whose LEF
+# abstract is compared with them, and the main bench's reset runs go through the base's and the ECO level's
+# netlists at the bench's 1 ps step and at the cell models' 10 ps. Every part runs, and the target fails if
+# any of them fails.
 OWN_CHECKS = check-targets clock-report scan-shift four-state
 # Every level is judged at the release bars, where nothing may be open and the mutant check counts the
 # main bench alone. SIGNOFF_OPTIONS= gives the working bars, and --record is refused with --release.
 SIGNOFF_OPTIONS ?= --release
 
-.PHONY: signoff signoff-base layouts layout-released layout-fast
+.PHONY: signoff signoff-base layouts layout-base layout-eco1 layout-fast
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory layouts || status=1; \
@@ -48,15 +49,16 @@ signoff:
 	$(MAKE) --no-print-directory signoff-fast || status=1; \
 	exit $$status
 
-# The patched sources, which the ECO level and the grade both read, are made once ahead of the two layouts.
+# The patched sources, which the ECO level and the grade both read, are made once ahead of the layouts.
 layouts:
 	@$(MAKE) --no-print-directory eco1-sources fast-sources
-	@$(MAKE) --no-print-directory -j 2 layout-released layout-fast
+	@$(MAKE) --no-print-directory -j 3 layout-base layout-eco1 layout-fast
 
-# The ECO's stamp reads the base's final database, which the finish stage makes.
-layout-released:
+layout-base:
 	@$(MAKE) --no-print-directory finish
-	@$(MAKE) --no-print-directory eco1 eco1-synth
+
+layout-eco1:
+	@$(MAKE) --no-print-directory eco1
 
 layout-fast:
 	@$(MAKE) --no-print-directory fast-finish
@@ -74,26 +76,24 @@ signoff-base: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 ci: signoff-sources ci-place ci-place-selftest equivalence-ci early check-floorplan check-floorplan-selftest
 
 # HAND-OFF OF THE RELEASED DESIGN
-# make handoff builds the views from the ECO's routed database, which its own sign-off must have passed;
-# make handoff-base builds the base's. The ECO's stamps are checked besides the base's stages.
-ECO1_HANDOFF_VARIABLES = HANDOFF_BUILD=$(ECO1_BUILD) HANDOFF_RESULTS=$(ECO1_RESULTS) HANDOFF_RTL="$(ECO1_RTL)" \
-	HANDOFF_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(DESIGN)_$(ECO1) HANDOFF_LAST_STAMP=$(ECO1_STAMPS)/eco.sum \
-	HANDOFF_MORE_STAMPS="$(ECO1_STAMPS)/sources.sum $(ECO1_STAMPS)/eco.sum"
+# make handoff builds the views from the ECO level's routed database, which its own sign-off must have passed,
+# with the patched sources' stamp checked besides the level's stages; make handoff-base builds the base's.
+ECO1_HANDOFF_VARIABLES = HANDOFF_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(DESIGN)_$(ECO1) HANDOFF_RTL="$(ECO1_RTL)" \
+	HANDOFF_MORE_STAMPS=$(ECO1_STAMPS)/sources.sum
 
 .PHONY: handoff handoff-base handoff-selftest port-latency-eco1
-handoff:
-	@$(MAKE) --no-print-directory handoff-views $(ECO1_HANDOFF_VARIABLES)
+handoff: $(ECO1_JSON)
+	@$(ECO1_MAKE) handoff-views $(ECO1_HANDOFF_VARIABLES)
 
 handoff-base:
 	@$(MAKE) --no-print-directory handoff-views
 
-handoff-selftest:
-	@$(MAKE) --no-print-directory handoff-check-selftest $(ECO1_HANDOFF_VARIABLES)
+handoff-selftest: $(ECO1_JSON)
+	@$(ECO1_MAKE) handoff-check-selftest $(ECO1_HANDOFF_VARIABLES)
 
 # The per-port latency table of the released design
-port-latency-eco1:
-	@$(MAKE) --no-print-directory port-latency LATENCY_LAYOUT=$(ECO1_RESULTS)/6_final.odb \
-		LATENCY_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(DESIGN)_$(ECO1) LATENCY_REPORTS=$(ECO1_BUILD)/reports/port_latency
+port-latency-eco1: $(ECO1_JSON)
+	@$(ECO1_MAKE) port-latency LATENCY_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(DESIGN)_$(ECO1)
 
 # REFILL RATE SELF-TEST
 # The workload's first phase, 40 queues in turn with every read back within the HBM latency, on a copy of the
