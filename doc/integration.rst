@@ -315,7 +315,9 @@ What each reset does alone is specified in the Wasat-VOQ interface note, section
   completes so may or may not have taken effect.
 - An APB reset alone abandons the APB access in progress and leaves the registers and all traffic as they
   are.
-- Both resets low together for at least 40 ns are the power-up reset, which also clears ``HBM_BASE``.
+- Both resets low together for 40 ns or more are the power-up reset, which also clears ``HBM_BASE``. With
+  less than 25 ns of overlap they act alone. In between either can occur, so software that applies both reads
+  ``HBM_BASE`` back.
 
 Scan
 ----

@@ -114,13 +114,14 @@ is high only in cycles whose closing edge reaches that region. After an idle gap
 in the cycle after ``in_valid`` is first seen high, and the first beat is taken one cycle later than in
 traffic.
 
-The bytes of an accepted beat are appended to its queue's stream. A beat with ``in_bytes`` of 0 or above 32 is
-accepted and discarded, and sets ``STATUS.BAD_BEAT``. It does not change the stream.
+The bytes of an accepted beat are appended to its queue's stream. A bad beat, with ``in_bytes`` of 0 or above
+32, is accepted and discarded, sets ``STATUS.BAD_BEAT`` and does not change the stream. It is discarded as bad
+whatever its queue holds, and is never counted as a drop.
 
 ``in_ready`` falls while the slice cannot take more beats: its two-entry input buffer is full because a beat
 waits for tail-cache space or for a bank. At most three full cells and one partial cell of each queue are held
 in the tail cache. A beat that would complete a fourth cell, or that needs a slot still held by a full cell
-that is not yet drained, waits at the port, and so do the beats behind it.
+that is not yet drained, waits in the input buffer, and ``in_ready`` falls once the buffer is full.
 
 A beat of a queue whose HBM region is full and whose tail cache holds three full cells is accepted and dropped
 instead of waiting, because a stall there could wait on egress forever. The drop is counted in
@@ -151,7 +152,8 @@ Dequeue port (east edge)
    * - ``deq_req_queue``
      - in
      - 6
-     - Queue of the request.
+     - Queue of the request. Values at or above ``NUM_QUEUES`` map as for ``in_queue``, and the cell returns
+       with the mapped number.
    * - ``deq_cell_valid``
      - out
      - 1
@@ -166,10 +168,11 @@ Dequeue port (east edge)
      - The cell, byte 0 in bits 7:0.
 
 A request is transferred at a rising edge where ``deq_req_valid`` and ``deq_req_ready`` are both high.
-``deq_req_ready`` is a register output. Every request returns exactly one cell, the oldest cell of its queue
-that no earlier request has taken. The egress scheduler requests only cells that are complete (it counts the
-bytes it has been told of). A request for a cell that is not yet complete, or not yet in the slice, waits for
-it.
+``deq_req_ready`` is a register output. The egress scheduler holds ``deq_req_queue`` stable, and
+``deq_req_valid`` high, until the request is taken. Every request returns exactly one cell, the oldest cell of
+its queue that no earlier request has taken. The egress scheduler requests only cells that are complete (it
+counts the bytes it has been told of). A request for a cell that is not yet complete, or not yet in the slice,
+waits for it.
 
 Responses of one queue come in request order. Responses of different queues may pass each other.
 
@@ -181,8 +184,19 @@ A miss waits for its own queue only. When its cell is in the head cache, the sli
 for one cycle and uses that slot to return the cell, so hits keep their fixed latency. A waiting miss gives its
 queue priority in the slice's drain and refill arbiters.
 
-At most 15 requests of one queue may wait. The slice holds ``deq_req_ready`` low while the request at the
-front of its port would be the 16th.
+At most 15 requests of one queue wait for their cells. Because ``deq_req_ready`` is a register, it cannot
+see the queue of the next request. Apart from the miss's slot above, the value sampled at edge n is low when,
+at edge n - 1:
+
+- an earlier request stays in the port's two-entry buffer, or
+- any queue has 14 or more requests waiting, counting those in the buffer, unless the request offered at edge
+  n - 2 was not taken there and its queue has fewer than 15.
+
+It is high in every other case, so an idle port with no queue near the limit holds it high. While a queue is
+near the limit, other queues go at most two requests in four cycles. The exception judges the request of edge
+n - 2 even when that request is taken at edge n - 1, and the request offered at edge n is then taken without a
+check. If it would be the 16th of its queue, it waits in the buffer, with ``deq_req_ready`` low, until its
+queue has fewer than 15 waiting.
 
 HBM write port (south edge, west half)
 --------------------------------------
@@ -268,11 +282,12 @@ HBM read port (south edge, east half)
 
 Requests hold their fields until taken. Each request returns two beats, the older cell first, with
 ``hbm_rd_last`` on the second. The two beats of one burst are not interleaved with beats of another burst,
-but bursts may return in any order. A read that is issued after the last beat of a write to the same address
-was taken returns that write's data. A queue has at most two reads outstanding, so at most 128 are
-outstanding in all. The throughput figures below assume a read latency L from request to first beat of at
-most 90.3 ns. The HBM stacks' access time is fixed in nanoseconds, so L in ``clk_core`` cycles depends on the
-grade:
+but bursts may return in any order. ``hbm_rd_valid`` may be low between the two beats of a burst. The
+controller holds a returned beat's fields, and ``hbm_rd_valid`` high, until the beat is taken. A read that is
+issued after the last beat of a write to the same address was taken returns that write's data. A queue has at
+most two reads outstanding, so at most 128 are outstanding in all. The throughput figures below assume a read
+latency L from request to first beat of at most 90.3 ns. The HBM stacks' access time is fixed in nanoseconds,
+so L in ``clk_core`` cycles depends on the grade:
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +362,8 @@ cycle of a read.
      - ``QUEUE_SELECT``
      - RW
      - 0
-     - Bits 5:0: queue shown in ``QUEUE_STATUS``.
+     - Bits 5:0: queue shown in ``QUEUE_STATUS``. A value at or above ``NUM_QUEUES`` reads back as written,
+       and ``QUEUE_STATUS`` then reads 0.
    * - 0x020
      - ``QUEUE_STATUS``
      - RO
@@ -358,8 +374,9 @@ cycle of a read.
 
 Bits not listed read 0, and writes to them are ignored. An access gets ``apb_pslverr`` high in its completing
 cycle, with no effect, when its address is not listed, when ``apb_paddr[1:0]`` is not zero, when it writes a
-read-only register, or when the core is in reset (see below). A read of a register and the event that updates
-it in the same cycle give either the old or the new value, since the order is free.
+read-only register, or when the core is in reset (see below). A read returns the values at one ``clk_core``
+edge during its access. ``CELL_COUNT`` counts a cell at the edge at which ``deq_cell_valid`` is sampled high,
+and ``BEAT_COUNT``, ``EOP_COUNT`` and ``DROP_COUNT`` count a beat at the edge after it leaves the input buffer.
 
 Outcomes where requests meet
 ----------------------------
@@ -398,7 +415,7 @@ stated to be free.
      - Each beat is written to the head slot that its tag and position name. A slot becomes valid when written,
        and requests take slots in order, so cells leave in order.
    * - A full tail
-     - The beat waits at the port until the drain frees a slot, and the port waits with it.
+     - The beat waits in the input buffer until the drain frees a slot (Ingress port).
    * - A full HBM region
      - Spills of that queue stop. Its beats wait while the tail has room, and are dropped once the tail holds
        three full cells. Other queues go on.
@@ -508,13 +525,14 @@ reset with it, so nothing is carried across. ``STATUS``, the counters and ``QUEU
 ``HBM_BASE`` keeps its value, so the slice never writes another slice's region. The reset falls
 asynchronously, and the port rules below count from edge R, the first ``clk_core`` edge at which every
 register sees it (see the next paragraph). A transfer at edge R is discarded by the slice, and by the packet
-processor, scheduler and HBM controller port, which are reset with it. From edge R + 1 until the
-synchronized release, ``in_ready``, ``deq_req_ready`` and ``hbm_rd_ready`` are low.
+processor, scheduler and HBM controller port, which are reset with it. From edge R + 1, ``in_ready``,
+``deq_req_ready`` and ``hbm_rd_ready`` are low.
 ``hbm_wr_valid``, ``hbm_rd_req_valid`` and ``deq_cell_valid`` come from gated regions whose gates open only at
 edge R, so they are low from edge R + 2, and the other side, being in reset, ignores them at R + 1. The ready
-outputs rise in
-the second ``clk_core`` cycle after the synchronized release; a transfer offered in the first cycle after
-``core_rst_n`` rises is taken as soon as they do. An APB access that the APB side had already seen
+outputs are low at the first three ``clk_core`` edges after ``core_rst_n`` rises. At the fourth, all three are
+high, and a transfer offered since the first cycle after the rise is taken there. ``in_ready`` then stays high
+until the first beat is taken. These edges are counted as in a zero-delay simulation, and in silicon the
+synchronizer may see the rise one edge later. An APB access that the APB side had already seen
 acknowledged (its first synchronizer stage had sampled the acknowledge high) completes normally with its
 held data, which no reset clears. One that it had not completes with ``apb_pslverr``, and so does every
 access while the core is in reset and for up to four ``pclk`` cycles after ``core_rst_n`` rises, while the
@@ -556,7 +574,8 @@ that the core had already taken stays done. The core side returns to idle, and t
 and all traffic are unaffected. ``apb_pready`` and ``apb_pslverr`` are low while ``presetn`` is low.
 
 **Both resets.** This is the power-up reset. It does all of the above and also clears ``HBM_BASE`` to zero.
-The two resets count as together when both are low for at least 40 ns at the same time.
+Two resets that are both low for less than 25 ns at the same time act alone, and for 40 ns or more together.
+In between either can occur, so software that applies both reads ``HBM_BASE`` back.
 
 Rates
 -----
@@ -564,9 +583,9 @@ Rates
 These rates are counted in ``clk_core`` cycles and hold at both grades. They assume that the HBM controller
 keeps its ready inputs high and returns every read within L cycles (HBM read port):
 
-- The ingress port takes at least four beats in every five cycles, sustained, for any mix of queues and beat
-  sizes: queues in turn, queues of one residue mod 4, and one queue at four beats in five cycles whose cells
-  spill to HBM.
+- The ingress port takes at least 800 beats per 1,000 cycles, averaged over 1,000 cycles, for any mix of
+  queues and beat sizes: queues in turn, queues of one residue mod 4, and one queue at four beats in five
+  cycles whose cells spill to HBM. Single windows of five cycles may take fewer.
 - The dequeue port returns one cell a cycle, sustained, when the requests are spread over at least 40 queues
   in turn that have cells in the slice or in HBM. A refill read needs two free head slots, so the read of a
   queue's cells 2j and 2j + 1 is issued only once cell 2j - 3 has left, and it must return before the

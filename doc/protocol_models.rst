@@ -182,8 +182,8 @@ The models needed these rules to pass. They are part of the specification:
   ``ext_alloc`` equal to ``ext_rd`` and the other ``ext_wr`` different from it.
 - A burst belongs to its read until the read's last beat returns. The full check above keeps every spill
   off such a burst.
-- The two beats of a burst come back to back, the second with ``hbm_rd_last``, and bursts return in any
-  order.
+- The two beats of a burst are not interleaved with another burst's, the second with ``hbm_rd_last``, and
+  bursts return in any order. The message model returns them back to back.
 - A request whose slot is valid still waits while an older request of its queue waits.
 - A beat that starts at offset 0 writes its word without a read.
 - Each bank has one merge unit. A beat waits in the fill-offset stage while a merge unit that it needs
@@ -195,8 +195,8 @@ The models needed these rules to pass. They are part of the specification:
   the entry is written, and each bit clears when that read issues. A request registered after the entry takes
   it. One bit held by any waiting read loses the entry (see below).
 - The drop decision sees ``ext_rd`` one cycle late, because the read issue is not forwarded. A beat can be
-  dropped in the cycle after its region stops counting as full. Every beat of a queue is dropped while its
-  tail and region are both full, whatever its length.
+  dropped in the cycle after its region stops counting as full. Every beat of 1 to 32 bytes is dropped while
+  its queue's tail and region are both full.
 
 Counterexamples
 ---------------
