@@ -14,12 +14,8 @@ FAST_PERIOD = 888
 # The HBM read latency is 90.3 ns, 96 cycles at 941 ps and 102 at 888 ps
 FAST_HBM_LATENCY = 102
 
-# Synthesis at high effort, which at 888 ps gave 4% fewer cells and a placement that the repairs closed in
-# 140 um2 less area than at the default effort (runs/speed_grade.rst)
-FAST_SYNTH_EFFORT = high
-
 FAST_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile BUILD=$(FAST_BUILD) DESIGN_JSON=$(FAST_JSON) \
-	RTL_FILES="$(ECO1_RTL)" CLK_CORE_PERIOD=$(FAST_PERIOD) FLOW_CONFIG=$(FAST_CONFIG) SYNTH_EFFORT=$(FAST_SYNTH_EFFORT)
+	RTL_FILES="$(ECO1_RTL)" CLK_CORE_PERIOD=$(FAST_PERIOD) FLOW_CONFIG=$(FAST_CONFIG)
 
 # DESIGN DESCRIPTION
 # The ECO level's description with the grade's clock and the workload run at the grade's HBM latency.

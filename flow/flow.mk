@@ -17,7 +17,9 @@ ifdef CLK_CORE_PERIOD
 export CLK_CORE_PERIOD
 endif
 PERIOD_SETTING = $(if $(CLK_CORE_PERIOD), clk_core $(CLK_CORE_PERIOD) ps)
-# Synthesis effort (SYNTH_EFFORT) is the grade's too, and so part of synthesis's settings.
+# Synthesis at high effort, which maps about 4% fewer cells than the default and keeps every level within its
+# utilization target (runs/refill_rate.rst). The effort is part of synthesis's settings.
+SYNTH_EFFORT ?= high
 SYNTH_SETTING = $(SLOW_LIBS)$(PERIOD_SETTING)$(if $(SYNTH_EFFORT), effort $(SYNTH_EFFORT))
 
 include $(PROJECT_ROOT)/tools/tools.mk
