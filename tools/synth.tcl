@@ -34,7 +34,7 @@ set_dont_touch [get_cells -hierarchical *u_clock_ctrl*u_cell*]
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# The speed grade asks for a higher effort through SYNTH_EFFORT; without it the default stands.
+# The flow asks for high effort through SYNTH_EFFORT; without it the default stands.
 set effort {}
 if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
     set effort [list -effort $::env(SYNTH_EFFORT)]
