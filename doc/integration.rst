@@ -2,33 +2,34 @@ Wasat-VOQ integration
 =====================
 
 Wasat-VOQ is the virtual-output-queue tail and head cache slice of the line card's packet buffer. It is one
-flat hard block, ``wasat_voq``, in ASAP7, with eight fakeram7_64x256 SRAMs and 91,594 standard cells after
-routing in run eco1-3 (taps, fill and decap cells excluded, the 756 spare cells included), on a regionally
+flat hard block, ``wasat_voq``, in ASAP7, with eight fakeram7_64x256 SRAMs and 88,446 standard cells after
+routing in run eco1-4 (taps, fill and decap cells excluded, the 756 spare cells included), on a regionally
 gated clock trunk at 941 ps. This note gives the top level what it needs to place, power, clock, time and
 test the block. The ports and their protocols are specified in the Wasat-VOQ interface note, and the
 internals in the plan.
 
-The layout of release 1.2 is the ECO level ``wasat_voq_eco1``. It is the base layout of run route-15,
-which adds spare cells to release 1.1 and was signed off in run signoff-10, with the ``HBM_BASE`` write
-guard mapped onto the spares by a metal-only ECO in run eco1-3 (the patch of commit c9ae84d). The whole
-sign-off of the ECO level is run eco1-s2. The figures below come from the final routed database of
-eco1-3 and from eco1-s2's extraction and timing of that layout, and each section names its run. In eco1-s2
-the worst setup and hold slack over both modes and all three corners are +34.9 ps and +5.3 ps.
+The released layout is the ECO level ``wasat_voq_eco1``, the base RTL with the ``HBM_BASE`` write guard of
+``eco/hbm_base_guard.patch``. It is laid out from synthesis of the patched sources with the base's flow,
+settings and 941 ps period in run eco1-4 (``build/eco1``), and its sign-off is run eco1-s7. A clean clone
+rebuilt the DEF, GDS and netlist of eco1-4 byte for byte in run rel-21. The figures below come from the final
+routed database of eco1-4 and from eco1-s7's extraction and timing of that layout, and each section names
+its run. In eco1-s7 the worst setup slack over both modes and all three corners is +37.2 ps, and the
+worst hold slack is +5.2 ps.
 
-The ECO adds, removes, resizes and moves no cell, and its pins and supply wiring are those of route-15. The
-abstract (LEF) built from the ECO in the hand-off trial run handoff-eco-1 is the same file as release 1.1's
-(sha256 75203d26b820a214), so the outline, pins and supplies have not changed since release 1.1.
+The abstract (LEF) that the hand-off run handoff-8 built from eco1-4 is the same file as release 2.0's
+(sha256 75203d26b820a214), so the outline, the signal and supply pins and the obstructions are those of
+release 2.0.
 
 Outline and pins
 ----------------
 
-The die is 268.43 x 179.01 um with the long side south (run eco1-3). The core is 261.95 x 174.69 um, with
+The die is 268.43 x 179.01 um with the long side south (run eco1-4). The core is 261.95 x 174.69 um, with
 its lower left corner at (3.24, 2.16) um. The eight SRAMs fill the north half of the core in two blocks, the
 tail cache at the north-west and the head cache at the north-east, and the port logic lies in the south strip
 below them.
 
 Every signal pin is a 24 x 84 nm shape at the die edge, on M4 at the west and east edges and on M5 at the
-south and north edges. The pins below are read from the routed DEF of run eco1-3 (pin centres, in um along
+south and north edges. The pins below are read from the routed DEF of run eco1-4 (pin centres, in um along
 the edge), and they follow the order that ``flow/pins.tcl`` gives each group. The pitch is the mean spacing,
 since the pins sit on the routing tracks.
 
@@ -84,7 +85,7 @@ Supplies
 
 The block has two supply pins, ``VDD`` with 12 straps on M7 and ``VSS`` with 13. A strap is 0.544 um wide and
 runs the full core height (y 2.15 to 176.86 um), and the straps repeat every 21.6 um, with ``VSS`` centred at
-x = 5.24 + 21.6 k um (k = 0 to 12) and ``VDD`` at x = 6.264 + 21.6 k um (k = 0 to 11), in run eco1-3. There
+x = 5.24 + 21.6 k um (k = 0 to 12) and ``VDD`` at x = 6.264 + 21.6 k um (k = 0 to 11), in run eco1-4. There
 is no thirteenth ``VDD`` strap, because its place at x = 265.46 um lies past the core's east edge at
 265.19 um. The top level's M8 straps cross them and connect through V7 vias, and its M9 straps feed M8.
 Inside the block the grid has M1 and M2 rails on every row, M5 straps every 5.4 um, M6 every 10.8 um and M7
@@ -94,9 +95,9 @@ Routing layers
 --------------
 
 The block uses M1 to M7. Signals are routed on M2 to M7, and M1 carries only the cell pins and the rails.
-M8 and M9 are left to the top level, which must not route on M7 or below over the block. Run eco1-3 has
-1,109.9 mm of signal wire. The lengths are the sums of the routed segments of the signal nets in its DEF,
-without vias and supply wiring, and they equal the wire lengths per layer of its sign-off, eco1-s2:
+M8 and M9 are left to the top level, which must not route on M7 or below over the block. Run eco1-4 has
+1,083.5 mm of signal wire. The lengths are the sums of the routed segments of the signal nets in its DEF,
+without vias and supply wiring, and they equal the wire lengths per layer of its sign-off, eco1-s7:
 
 .. list-table::
    :header-rows: 1
@@ -109,12 +110,12 @@ without vias and supply wiring, and they equal the wire lengths per layer of its
      - M6
      - M7
    * - Wire (mm)
-     - 128.5
-     - 221.1
-     - 231.0
-     - 199.4
-     - 210.0
-     - 120.0
+     - 125.4
+     - 218.0
+     - 225.3
+     - 191.9
+     - 208.1
+     - 114.8
 
 Clocks
 ------
@@ -147,9 +148,8 @@ from its gate. The ``pclk`` tree is padded to the depth of the ``clk_core`` tree
 
 The insertion delay is the late clock arrival at the registers and SRAM clock pins, counted from the clock
 pin with the derates of the functional SDC. These figures are from the clock report on the routed database
-of run eco1-3 with the sign-off's extracted parasitics of run eco1-s2 (``make clock-report`` with
-``CLOCK_LAYOUT`` set to the ECO's database and ``CLOCK_SPEF_SS`` and ``CLOCK_SPEF_FF`` to the sign-off's
-SPEF files):
+of run eco1-4 with the parasitics extracted by its sign-off, eco1-s7 (``make eco1-clock-report`` with
+``CLOCK_SPEF_SS`` and ``CLOCK_SPEF_FF`` set to the sign-off's ``parasitics/SS.spef`` and ``FF.spef``):
 
 .. list-table::
    :header-rows: 1
@@ -162,40 +162,43 @@ SPEF files):
      - FF mean (ps)
      - FF max (ps)
    * - ``clk_core``
-     - 260.2
-     - 266.4
-     - 271.3
-     - 165.6
-     - 172.6
-     - 179.9
+     - 253.7
+     - 262.4
+     - 269.7
+     - 161.2
+     - 170.7
+     - 178.0
    * - ``pclk``
-     - 272.9
-     - 278.7
-     - 280.4
-     - 175.2
-     - 178.1
-     - 181.5
+     - 280.5
+     - 283.2
+     - 284.0
+     - 179.4
+     - 181.2
+     - 183.5
 
-The skew across ``clk_core``, SRAM pins included, is 11.2 ps at SS and 14.3 ps at FF. The latest pins are
-flops of the ``gclk_mem`` region at both corners, and the region's mean is 265.7 ps at SS. The same report on
-run eco1-3 with the flow's own parasitics gives 271.6 ps and 176.8 ps of insertion, 0.3 ps over the
-sign-off's extraction at SS and 3.1 ps under it at FF, and 12.3 ps and 13.0 ps of skew.
+The skew across ``clk_core``, SRAM pins included, is 16.1 ps at SS and 16.8 ps at FF. The latest pins are
+flops of the ``gclk_out`` region at both corners, and the region's mean is 267.4 ps at SS. No SRAM clock pin
+is more than 11.5 ps (SS) or 11.7 ps (FF) ahead of its region's flops, and the latency of each of the four
+taps is within 20 ps of the plan's. The inputs of the four taps are matched within 4.6 ps at SS and 5.4 ps
+at FF, and the FF figure is over the report's 5 ps bound. The same report with the flow's own parasitics gives
+266.9 ps and 174.9 ps of insertion, 2.8 ps and 3.1 ps under the sign-off's extraction, 15.5 ps and 15.6 ps
+of skew, and taps within 3.5 ps and 3.8 ps.
 
 Interface timing
 ----------------
 
 The SDC's port delays are counted from the clock at a register near the mean arrival of the block's tree,
 not from the clock pin, so the block's insertion delay lies outside the budget. The register is chosen
-afresh in the timing of each corner. In the sign-off's timing of run eco1-3 (eco1-s2) its clock arrives
-247.1 ps (SS) and 160.7 ps (FF) after the ``clk_core`` pin, and 262.3 ps and 167.9 ps after the ``pclk`` pin
-(the mean of early and late). In shift mode the ``scan_clk`` register is at 273.7 ps and 173.4 ps. The top
+afresh in the timing of each corner. In the sign-off's timing of run eco1-4 (eco1-s7) its clock arrives
+243.3 ps (SS) and 158.9 ps (FF) after the ``clk_core`` pin, and 266.3 ps and 170.6 ps after the ``pclk`` pin
+(the mean of early and late). In shift mode the ``scan_clk`` register is at 270.0 ps and 171.7 ps. The top
 level must therefore clock the far end of each port with a latency close to the block's, or take the
 difference from the port latency table below.
 Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 4 fF. Clock uncertainty is 30 ps for
 setup and 10 ps for hold, and derates are 5% (10% on the SRAMs).
 
-The slack columns are the worst over each interface's ports in the sign-off's timing of run eco1-3
-(eco1-s2), setup at SS and hold at FF in functional mode. The sign-off lists the worst path of each
+The slack columns are the worst over each interface's ports in the sign-off's timing of run eco1-4
+(eco1-s7), setup at SS and hold at FF in functional mode. The sign-off lists the worst path of each
 endpoint, so an input's figure is the worst of the paths that it lists from that input.
 
 .. list-table::
@@ -211,83 +214,83 @@ endpoint, so an input's figure is the worst of the paths that it lists from that
      - ``clk_core``
      - 380, 0
      - -
-     - +116.3 (``in_valid``)
-     - +17.2 (``in_queue[2]``)
+     - +117.1 (``in_valid``)
+     - +27.5 (``in_data[239]``)
    * - ``in_ready``
      - ``clk_core``
      - -
      - 380, 0
-     - +223.0
-     - +110.9
+     - +217.0
+     - +110.0
    * - Dequeue request (``deq_req_valid``, ``deq_req_queue``)
      - ``clk_core``
      - 420, 0
      - -
-     - +100.9 (``deq_req_valid``)
-     - +23.4 (``deq_req_queue[1]``)
+     - +132.9 (``deq_req_valid``)
+     - +37.2 (``deq_req_queue[3]``)
    * - ``deq_req_ready``
      - ``clk_core``
      - -
      - 420, 0
-     - +291.0
-     - +68.3
+     - +298.9
+     - +64.3
    * - Dequeue cell (``deq_cell_*``)
      - ``clk_core``
      - -
      - 380, 0
-     - +282.1 (``deq_cell_data[112]``)
-     - +54.3 (``deq_cell_data[206]``)
+     - +237.3 (``deq_cell_data[212]``)
+     - +56.9 (``deq_cell_data[79]``)
    * - HBM inputs (``hbm_wr_ready``, ``hbm_rd_req_ready``, ``hbm_rd_valid``, ``hbm_rd_data``,
        ``hbm_rd_tag``, ``hbm_rd_last``)
      - ``clk_core``
      - 470, 0
      - -
-     - +69.2 (``hbm_rd_valid``)
-     - +19.7 (``hbm_rd_data[130]``)
+     - +58.7 (``hbm_rd_valid``)
+     - +17.3 (``hbm_rd_data[132]``)
    * - HBM outputs (the other ``hbm_*``)
      - ``clk_core``
      - -
      - 470, 0
-     - +108.3 (``hbm_wr_data[72]``)
-     - +49.1 (``hbm_rd_req_tag[0]``)
+     - +110.9 (``hbm_wr_data[86]``)
+     - +49.5 (``hbm_rd_req_addr[5]``)
    * - APB inputs
      - ``pclk``
      - 4,000, 0
      - -
-     - +5,143.7 (``apb_psel``)
-     - +25.4 (``apb_paddr[11]``)
+     - +5,501.1 (``apb_psel``)
+     - +32.1 (``apb_paddr[11]``)
    * - APB outputs
      - ``pclk``
      - -
      - 4,000, 0
-     - +5,695.5 (``apb_prdata[18]``)
-     - +56.4 (``apb_prdata[22]``)
+     - +5,708.7 (``apb_pready``)
+     - +63.8 (``apb_prdata[0]``)
    * - ``scan_in``, ``scan_out`` in functional mode
      - ``clk_core``
      - 376.4, 0 (40% of the period)
      - 376.4, 0
-     - +97.1 (``scan_in[9]``)
-     - +18.1 (``scan_in[5]``)
+     - +93.0 (``scan_in[9]``)
+     - +13.7 (``scan_in[4]``)
    * - ``scan_in``, ``scan_out`` in shift mode
      - ``scan_clk``
      - 4,000, 0
      - 4,000, 0
-     - +5,605.3 (``scan_in[6]``)
-     - +17.2 (``scan_in[5]``)
+     - +5,614.0 (``scan_in[23]``)
+     - +12.7 (``scan_in[4]``)
    * - ``core_rst_n``, ``presetn``
      - none
      - 0, and a 941 ps bound to the first synchronizer stage
      - -
-     - +348.7 (``core_rst_n``)
+     - +389.8 (``presetn``)
      - not timed
 
 The functional setup figure of the scan inputs is the path of ``scan_in[9]`` into the first flop of the APB
 chain, a ``pclk`` flop, which the 941 ps crossing bound times. The worst path from a scan input to a
-``clk_core`` flop has +173.3 ps (``scan_in[6]``).
+``clk_core`` flop has +181.6 ps (``scan_in[23]``).
 
 In shift mode every port has 40% of the 10 ns period each way, and every port has more than 5 ns of setup
-slack at SS, apart from the resets on their 941 ps bound (+320.4 ps). The worst hold in shift at FF is the
-15.6 ps of ``apb_paddr[11]``, and of the scan ports ``scan_in[5]`` has the least, 17.2 ps, as in the table.
+slack at SS, apart from the resets on their 941 ps bound (+383.0 ps). The worst hold of any port in shift at
+FF is the +12.7 ps of ``scan_in[4]`` in the table.
 
 Port clock latency
 ------------------
@@ -322,11 +325,12 @@ What each reset does alone is specified in the Wasat-VOQ interface note, section
 Scan
 ----
 
-The block has 24 scan chains of 489 or 490 flops (11,745 scan flops, the 84 spare flops included, in run
-route-15, whose chains the ECO keeps), stitched by location, from ``scan_in[n]`` to ``scan_out[n]``. The eight reset synchronizer flops and the ``apb_pready`` and
-``apb_pslverr`` flops have an asynchronous set or clear and are on no chain. One chain (``scan_in[9]`` in
-run route-15) starts in the APB flops on the ``pclk`` tree and passes through a lockup latch
-(``scan_lockup_latch``) into ``clk_core`` flops, because nothing bounds the skew between the two trees.
+The block has 24 scan chains of 492 or 493 flops (11,820 scan flops, the 84 spare flops included, in run
+eco1-4), stitched by location, from ``scan_in[n]`` to ``scan_out[n]``. The eight reset synchronizer flops and
+the ``apb_pready`` and ``apb_pslverr`` flops have an asynchronous set or clear and are on no chain. One chain
+(``scan_in[9]`` in run eco1-4) starts in the 94 flops on the ``pclk`` tree (93 APB flops and a spare) and
+passes through a lockup latch (``scan_lockup_latch``) into 399 ``clk_core`` flops, because nothing bounds
+the skew between the two trees.
 
 To shift, ``scan_mode`` and ``scan_en`` are both held high and ``scan_clk`` runs at 10 ns (100 MHz), the
 period that the shift SDC times. ``scan_mode`` switches both clock muxes to ``scan_clk``, and ``scan_en``
@@ -354,7 +358,7 @@ HBM base
 
 ``HBM_BASE`` (offset 0x004, bits 7:0) is the top byte of every burst address, so each slice sharing the HBM
 stacks must get its own value. The power-up reset clears it to 0x00, and software must write it before any
-traffic. From release 1.2 the block refuses a write to it, with ``apb_pslverr`` and no change, while any queue
+traffic. The released block refuses a write to it, with ``apb_pslverr`` and no change, while any queue
 holds a burst in HBM (allocated for a spill and its read not yet issued), judged one ``clk_core`` edge before
 the core takes the write. The interface note gives the outcome at each edge. A core reset alone keeps the
 base, so that a slice never writes into another slice's region after a reset of one side.
@@ -367,11 +371,11 @@ or, after a core reset, once the controller's longest read latency has passed.
 Spare cells
 -----------
 
-The base layout of release 1.2 holds 42 clusters of spare cells on a 30 um grid over the standard-cell area
-(the plan derives pitch and mix). Each cluster is named ``spare_C_R_*`` after its grid column C (west to east,
-x = 14.21 + 30 C um from the die's origin) and row R (south to north, y = 14.46 + 30 R um). Gates and ties are
-dont_touch. Counts in the base as routed (route-15), with gates counted in the region of their cluster's
-first flop:
+The released layout holds 42 clusters of spare cells on a 30 um grid over the standard-cell area (the plan
+derives pitch and mix), 756 cells in all, and none of them is in use. Each cluster is named ``spare_C_R_*``
+after its grid column C (west to east, x = 14.217 + 30 C um from the die's origin) and row R (south to north,
+y = 14.505 + 30 R um), and its cells are legalized around that point. Gates and ties are dont_touch. Counts in
+run eco1-4 as routed, with gates counted in the region of their cluster's first flop:
 
 .. list-table::
    :header-rows: 1
@@ -383,23 +387,23 @@ first flop:
      - ``clk_free``
      - ``pclk``
    * - ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, each
-     - 34
-     - 36
+     - 32
+     - 42
      - 10
-     - 4
+     - 0
      - 0
    * - ``AO21x1``, ``AO22x1``, ``AO333x1``, ``OA21x2``, ``OA333x1``, ``XOR2x1``, each
-     - 17
-     - 18
+     - 16
+     - 21
      - 5
-     - 2
+     - 0
      - 0
    * - ``SDFHx1`` flops, by their own clock
      - 32
-     - 31
-     - 8
-     - 11
-     - 2
+     - 35
+     - 12
+     - 4
+     - 1
    * - ``TIELOx1`` and ``TIEHIx1``, each
      - 42 in all
      -
@@ -407,9 +411,7 @@ first flop:
      -
      -
 
-The first ECO (``wasat_voq_eco1``, the ``HBM_BASE`` guard) used 45 gates and one ``clk_free`` flop of 13
-clusters around the queue state and the APB registers, so these counts are those of the base. To use a
-spare in a later change:
+To use a spare in a later change:
 
 - Take the nearest free spare of the kind (its output pin is open), clear its dont_touch, move its inputs
   from the cluster's ``_low`` or ``_high`` tie net to the signals, and connect its output. Inputs that the
@@ -423,17 +425,18 @@ spare in a later change:
 Power and IR drop
 -----------------
 
-The sign-off of the released layout (eco1-s2, on the routed design of eco1-3) gives 74.8 mW for the block, about 107 mA at 0.7 V, from the final netlist with
-extracted parasitics on the bench's workload run (``test=workload``) at 941 ps at the typical corner, with each SRAM
-counted at 3 mW on top of its Liberty power. The workload offers a beat and a request every cycle over five
-phases (queues in turn at offset 16, queues in turn with 1 to 32 bytes, one hot queue in spill mode, and
-queues of one residue mod 4), with every queue holding a backlog in HBM, so it is a busy case rather than an
-average one.
+The sign-off of the released layout (eco1-s7, on the routed design of eco1-4) gives 74.7 mW for the block,
+about 107 mA at 0.7 V, from the final netlist with extracted parasitics on the bench's workload run
+(``test=workload``) at 941 ps at the typical corner, with each SRAM counted at 3 mW on top of its Liberty
+power. The workload offers a beat and a request every cycle over six phases (40 queues in turn with every
+read back within the HBM latency, queues in turn at offset 16, queues in turn with 1 to 32 bytes, one hot
+queue in spill mode, and queues of one residue mod 4 at offset 16 and with 1 to 32 bytes), with every queue
+holding a backlog in HBM, so it is a busy case rather than an average one.
 
 The static drop is computed at that power with ideal supplies at the M7 pin shapes of each rail (12 for
 ``VDD`` and 13 for ``VSS``), and is limited to 3% of the supply per rail. That limit covers the whole path
 from the chip's supply to the cells, so the drop inside the block adds to the top level's own drop to the
-block's pins. The plan gives each level half of it, 1.5% (10.5 mV). The ir check of eco1-s2 gives:
+block's pins. The plan gives each level half of it, 1.5% (10.5 mV). The ir check of eco1-s7 gives:
 
 .. list-table::
    :header-rows: 1
@@ -443,12 +446,12 @@ block's pins. The plan gives each level half of it, 1.5% (10.5 mV). The ir check
      - Worst drop (% of 0.7 V)
      - Limit
    * - ``VDD``
-     - 6.05
-     - 0.86
+     - 6.81
+     - 0.97
      - 3%
    * - ``VSS``
-     - 5.84
-     - 0.83
+     - 5.96
+     - 0.85
      - 3%
 
 Speed grade at 888 ps
@@ -466,13 +469,14 @@ with equal checksums), with the same files and names as the released views.
 What the top level can keep from the released block:
 
 - The abstract. The grade's LEF is compared with the released one by ``make lef-compare`` (outline, every pin
-  by name, layer and rectangle, and the obstructions) and is equal. It is the released file byte for byte (sha256 75203d26b820a214, handoff-fast-1).
+  by name, layer and rectangle, and the obstructions) and is equal. It is the released file byte for byte
+  (sha256 75203d26b820a214, handoff-fast-1).
 - The ports, their protocols and the resets of the interface note, and the figures there that follow from the
   period, which it gives for both grades (HBM latency 102 cycles of 888 ps, one-period bounds of 888 ps).
 - The port budgets (380, 420, 380 and 470 ps, APB at 4 ns), the driver and load of every port, and the
   supply and drop limits.
-- Scan: 24 chains of 489 to 490 flops on the same ports, with the APB chain and its lockup latch. The order of
-  the flops in each chain is the grade's own (``scan_chains.tsv`` of the grade's build).
+- Scan: 24 chains on the same ports, with the APB chain and its lockup latch. The number and order of the
+  flops in each chain are the grade's own (``scan_chains.tsv`` of the grade's build).
 
 What differs:
 
@@ -480,42 +484,42 @@ What differs:
    :header-rows: 1
 
    * - Item
-     - Released (eco1-3, eco1-s4)
+     - Released (eco1-4, eco1-s7)
      - Grade (fast-2, signoff-fast-2)
    * - ``clk_core`` period
      - 941 ps
      - 888 ps
    * - Worst setup and hold slack over both modes and the three corners
-     - +34.9 ps, +5.3 ps
+     - +37.2 ps, +5.2 ps
      - +37.8 ps, +4.4 ps
    * - Reference register of the port budgets, ``clk_core`` at SS and FF
-     - 247.1 ps, 160.7 ps
+     - 243.3 ps, 158.9 ps
      - 255.3 ps, 166.7 ps
    * - ``pclk`` reference at SS and FF, ``scan_clk`` in shift at SS and FF
-     - 262.3, 167.9 ps; 273.7, 173.4 ps
+     - 266.3, 170.6 ps; 270.0, 171.7 ps
      - 269.2, 167.8 ps; 281.5, 179.1 ps
-   * - Insertion at SS and FF, skew across ``clk_core``
-     - 271.6, 176.8 ps; 12.3, 13.0 ps
+   * - Insertion at SS and FF, skew across ``clk_core``, with the flow's own parasitics
+     - 266.9, 174.9 ps; 15.5, 15.6 ps
      - 280.6, 184.2 ps; 20.7, 22.7 ps
    * - Power at the workload (typical corner)
-     - 74.8 mW
+     - 74.7 mW
      - 77.8 mW
    * - Static drop, ``VDD`` and ``VSS``
-     - 0.86%, 0.835%
+     - 0.97%, 0.85%
      - 0.89%, 0.86%
    * - Timing models, netlists and parasitics
      - the released views
      - the grade's own, written in the same way
 
-The port clock latencies of the grade are compared with the released table row by row in
-``doc/port_latency_fast.rst`` (``make port-latency-fast``). The grade's port registers are clocked up to 16.2 ps later than the released ones at SS (``in_data``) and
-up to 11.9 ps later at FF (``hbm_rd_req_tag``), against 8.2 ps and 6.0 ps for the reference register of the
-budgets. The registers behind ``apb_psel`` and several scan ports are other ones, since the netlist is the
-grade's own. The top level that balances
-its clocks to the released latencies keeps the port budgets within those differences.
+The port clock latencies of the grade are compared row by row with a released table in
+``doc/port_latency_fast.rst`` (``make port-latency-fast``), which holds signoff-fast-3 against eco1-3. There
+the grade's port registers are clocked up to 16.2 ps later at SS (``in_data``) and up to 11.9 ps later at FF
+(``hbm_rd_req_tag``), against 8.2 ps and 6.0 ps for the reference register of the budgets. The registers
+behind ``apb_psel`` and several scan ports are other ones, since the netlist is the grade's own. The top
+level that balances its clocks to the released latencies keeps the port budgets within those differences.
 
-The released ECO recipes do not carry over to the grade: its spare cells stand on the same 30 um grid, but a
-metal-only change of the grade is made on the grade's own database.
+A later metal-only change of the grade is made on the grade's own database. Its spare cells stand on the same
+30 um grid as the released block's, but its cells and wiring around them are its own.
 
 Views
 -----
