@@ -315,6 +315,13 @@ there, signoff-fast-4, is SIGNOFF PASS at the release bars with every figure of 
 checks, the proof and the netlist runs pass again, and the hand-off (handoff-fast-2) gives handoff-fast-1's
 19 checksums (runs/releases.rst, Release 2.0).
 
+After release 2.0
+-----------------
+
+The four-entry refill request queue needs a new layout of the grade. Run fast-3 laid it out with the grade's
+settings unchanged, after the spare-flop fix for its pclk region, and its sign-off is signoff-fast-5. Both are
+recorded in the refill record (runs/refill_rate.rst); fast-2 and the runs above are release 2.0's.
+
 Not used
 --------
 
