@@ -460,17 +460,16 @@ Speed grade at 888 ps
 ``wasat_voq_fast`` is the same slice at 1.125 GHz (``clk_core`` at 888 ps), for line cards that run the
 packet buffer faster. It is a drop-in for the released block: the same function, the ``HBM_BASE`` guard
 included, and the same outline, pins, supply pins, SRAM placement, power grid and clock trunk. It is a layout
-of its own from synthesis on, so its cells, routes, spare cells and scan chain order are its own. It is part
-of release 2.0 (commit c624263). Its figures come from run fast-2, signed off in signoff-fast-2 and at the
-release bars in signoff-fast-3, and again in the release run on a clean clone (signoff-fast-4). Its views are
-built by ``make handoff-fast`` into ``build/wasat_voq_fast/handoff`` (runs handoff-fast-1 and handoff-fast-2,
-with equal checksums), with the same files and names as the released views.
+of its own from synthesis on, so its cells, routes, spare cells and scan chain order are its own. Its figures
+come from run fast-3, signed off at the release bars in signoff-fast-5, and a clean clone rebuilt its layout
+byte for byte (rel-21). Its views are built by ``make handoff-fast`` into ``build/wasat_voq_fast/handoff``
+(run handoff-fast-3), with the same files and names as the released views.
 
 What the top level can keep from the released block:
 
 - The abstract. The grade's LEF is compared with the released one by ``make lef-compare`` (outline, every pin
   by name, layer and rectangle, and the obstructions) and is equal. It is the released file byte for byte
-  (sha256 75203d26b820a214, handoff-fast-1).
+  (sha256 75203d26b820a214, handoff-fast-3).
 - The ports, their protocols and the resets of the interface note, and the figures there that follow from the
   period, which it gives for both grades (HBM latency 102 cycles of 888 ps, one-period bounds of 888 ps).
 - The port budgets (380, 420, 380 and 470 ps, APB at 4 ns), the driver and load of every port, and the
@@ -485,38 +484,38 @@ What differs:
 
    * - Item
      - Released (eco1-4, eco1-s7)
-     - Grade (fast-2, signoff-fast-2)
+     - Grade (fast-3, signoff-fast-5)
    * - ``clk_core`` period
      - 941 ps
      - 888 ps
    * - Worst setup and hold slack over both modes and the three corners
      - +37.2 ps, +5.2 ps
-     - +37.8 ps, +4.4 ps
+     - +35.9 ps, +5.2 ps
    * - Reference register of the port budgets, ``clk_core`` at SS and FF
      - 243.3 ps, 158.9 ps
-     - 255.3 ps, 166.7 ps
+     - 253.7 ps, 165.4 ps
    * - ``pclk`` reference at SS and FF, ``scan_clk`` in shift at SS and FF
      - 266.3, 170.6 ps; 270.0, 171.7 ps
-     - 269.2, 167.8 ps; 281.5, 179.1 ps
+     - 273.1, 173.2 ps; 279.6, 177.8 ps
    * - Insertion at SS and FF, skew across ``clk_core``, with the flow's own parasitics
      - 266.9, 174.9 ps; 15.5, 15.6 ps
-     - 280.6, 184.2 ps; 20.7, 22.7 ps
+     - 277.7, 182.1 ps; 17.6, 16.3 ps
    * - Power at the workload (typical corner)
      - 74.7 mW
-     - 77.8 mW
+     - 78.5 mW
    * - Static drop, ``VDD`` and ``VSS``
      - 0.97%, 0.85%
-     - 0.89%, 0.86%
+     - 0.90%, 0.87%
    * - Timing models, netlists and parasitics
      - the released views
      - the grade's own, written in the same way
 
 The port clock latencies of the grade are compared row by row with a released table in
-``doc/port_latency_fast.rst`` (``make port-latency-fast``), which holds signoff-fast-3 against eco1-3. There
-the grade's port registers are clocked up to 16.2 ps later at SS (``in_data``) and up to 11.9 ps later at FF
-(``hbm_rd_req_tag``), against 8.2 ps and 6.0 ps for the reference register of the budgets. The registers
-behind ``apb_psel`` and several scan ports are other ones, since the netlist is the grade's own. The top
-level that balances its clocks to the released latencies keeps the port budgets within those differences.
+``doc/port_latency_fast.rst`` (``make port-latency-fast``), which holds signoff-fast-5 against eco1-4. There
+the grade's port registers are clocked up to 18.9 ps later at SS (``hbm_rd_data``) and up to 15.9 ps later at
+FF (``scan_out``), against 10.4 ps and 6.5 ps for the reference register of the budgets. The registers behind
+some ports are other ones, since the netlist is the grade's own. The top level that balances its clocks to
+the released latencies keeps the port budgets within those differences.
 
 A later metal-only change of the grade is made on the grade's own database. Its spare cells stand on the same
 30 um grid as the released block's, but its cells and wiring around them are its own.

@@ -90,8 +90,10 @@ The review table lists each finding. These changed the plan beyond the architect
 - **HBM base guard (release 1.2).** A write to ``HBM_BASE`` while any queue holds a burst in HBM is refused
   with PSLVERR, since the reads of those bursts would use the new base. The held state is the OR of the
   queues' ``in_hbm`` flags, registered on ``clk_free`` one edge before it is used, because the OR spans the
-  queue state and meets 941 ps through spare cells only with that register. It was made as a metal-only ECO
-  on the spare cells of the base, and the interface note gives the outcomes at each edge.
+  queue state and meets 941 ps through spare cells only with that register. The ECO level's patched
+  sources carry it and are laid out by the base's flow. The metal-only ECO that made it on the base's spare
+  cells in release 1.2 to 2.0 stays in ``flow/eco1_metal.mk``. The interface note gives the outcomes at each
+  edge.
 
 Rates and sizes
 ---------------
@@ -361,7 +363,8 @@ That is 18 cells a cluster and 756 in all, 0.84% of release 1.1's 90,169 placed 
 Utilization rises from 53.95% to 54.29%, within the 53.5% to 54.5% of the handed-off outline. Gates and
 ties are dont_touch. Flops are not, because the tree builder stops on a dont_touch flop, and they hang on
 their region's leaf tree like any other flop, so a flop taken into use later is already balanced. Where a
-square holds no flop, both take the region of the nearest one. All five regions get spare flops: ``gclk_in``
+square holds no flop, both take the region of the nearest one. A region whose flops lead in no square takes
+over the last flop of the cluster nearest to the centre of its flops. All five regions get spare flops: ``gclk_in``
 32, ``gclk_mem`` 31, ``gclk_out`` 8, ``clk_free`` 11 and ``pclk`` 2.
 
 The spare flops are stitched into the scan chains like the others. A flop taken into use by a metal-only
@@ -580,7 +583,7 @@ release's tests, the ``HBM_BASE`` cases included.
      - 96 cycles, the bench's default
      - 102 cycles (``+hbm_latency=102``)
    * - Layout
-     - metal-only ECO on the base's routed database
+     - the base's flow (``flow/flow.mk``) from synthesis, in ``build/eco1``
      - the base's flow (``flow/flow.mk``) from synthesis, in ``build/wasat_voq_fast``
    * - Flow settings
      - ``flow/config.mk``
@@ -606,7 +609,7 @@ The trunk, its taps and the clock muxes come from the same trunk script and are 
 leaf trees are built anew on the grade's placement. The gate latencies of the trunk plan (Clocking) stay as
 released at SS and FF. They are fixed before the grade's first clock tree run and are never set from the
 grade's results, because the 20 ps rule would then check a result against itself. The released tree leaves
-room for useful skew: 271.6 ps of insertion at SS against 350 ps, and 12.3 ps of skew against 80 ps (eco1-s4).
+room for useful skew: 266.9 ps of insertion at SS against 350 ps, and 15.5 ps of skew against 80 ps (eco1-s7).
 
 Spare cells at 888 ps
 ~~~~~~~~~~~~~~~~~~~~~
@@ -620,8 +623,8 @@ and the grid stays at 30 um.
 Area in the released outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the outline fixed, area is the binding budget. The released layout holds 54.29% with the spares
-(eco1-s4), and the utilization target ends at 54.5%.
+With the outline fixed, area is the binding budget. The released layout holds 53.94% with the spares
+(eco1-s7), and the utilization target ends at 54.5%.
 
 .. list-table::
    :header-rows: 1
@@ -633,22 +636,22 @@ With the outline fixed, area is the binding budget. The released layout holds 54
      - 261.95 x 174.69 um
      - 45,761 um2
    * - Used at release, spares included
-     - 0.5429 x 45,761
-     - 24,844 um2
+     - 0.5394 x 45,761
+     - 24,683 um2
    * - Upper bound
      - 0.545 x 45,761
      - 24,940 um2
    * - Left for the grade
-     - (0.545 - 0.5429) x 45,761
-     - 96.1 um2
+     - (0.545 - 0.5394) x 45,761
+     - 256 um2
 
-That is 0.8% of the 12,395 um2 of standard cells at release (24,844 um2 less the SRAMs' 12,449 um2), or about
-1,300 cells of the size of a ``BUFx2`` (0.073 um2). Synthesis at the shorter period, upsizing, hold buffers
+That is 2.1% of the 12,233 um2 of standard cells at release (24,683 um2 less the SRAMs' 12,449 um2), or about
+3,500 cells of the size of a ``BUFx2`` (0.073 um2). Synthesis at the shorter period, upsizing, hold buffers
 and useful-skew buffers all spend it, so a Vt swap, which costs no area, is preferred to upsizing, and slack
 to spare is to be given back for area. Utilization is measured at placement and on the routed design. If the
 grade cannot hold both the outline and 54.5% after three well-founded attempts, the outline stays, since it
-is the drop-in, and the utilization is listed as a miss with its cause. The first run took 98 um2 and stood
-at the bound, and the grade as closed takes 14 um2 (54.32%, Closure at 888 ps).
+is the drop-in, and the utilization is listed as a miss with its cause. The grade (fast-3) holds 54.38%, 201
+um2 above the released level.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -660,30 +663,30 @@ We estimate the grade's power and drop by scaling the released sign-off's figure
    :header-rows: 1
 
    * - Figure
-     - Release at 941 ps (eco1-s4)
+     - Release at 941 ps (eco1-s7)
      - Grade at 888 ps, estimated
    * - Power at the workload
-     - 74.8 mW
-     - 79.3 mW
+     - 74.7 mW
+     - 79.1 mW
    * - Static drop, ``VDD``
-     - 6.05 mV (0.86%)
-     - 6.41 mV (0.92%)
+     - 6.81 mV (0.97%)
+     - 7.22 mV (1.03%)
    * - Static drop, ``VSS``
-     - 5.85 mV (0.835%)
-     - 6.20 mV (0.89%)
+     - 5.96 mV (0.85%)
+     - 6.32 mV (0.90%)
 
 The whole power is scaled, the 3 mW counted for each SRAM included, and any growth in leakage from more SLVT
 cells is not. The drop stays inside the block's 1.5% share (10.5 mV) and far inside the 3% limit, so the
-released grid serves and is kept. The grade's sign-off (signoff-fast-3) measured 77.8 mW and drops of 0.89%
-(``VDD``) and 0.86% (``VSS``).
+released grid serves and is kept. The grade's sign-off (signoff-fast-5) measured 78.5 mW and drops of
+0.90% (``VDD``) and 0.87% (``VSS``).
 
 Hold at FF
 ~~~~~~~~~~
 
-More SLVT cells and leaf trees skewed for setup make hold at FF tighter than in the release, which has +5.3 ps
-at FF in both modes (eco1-s4). Hold is repaired as in the base, in the same steps and with the same margins,
+More SLVT cells and leaf trees skewed for setup make hold at FF tighter than in the release, which has +5.2 ps
+at FF in both modes (eco1-s7). Hold is repaired as in the base, in the same steps and with the same margins,
 since the grade's settings include the base's. Hold buffers count against the area budget above. The grade
-ends at +4.4 ps at FF in both modes (signoff-fast-3), with no useful skew in its leaf trees.
+ends at +5.2 ps at FF in both modes (signoff-fast-5), with no useful skew in its leaf trees.
 
 Where the time comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,8 @@ The layout tools run at ``NUM_CORES`` threads, 4 by default. Routes route-11 to 
 signoff-7 and handoff-2 ran at 8, and repeat-1, handoff-1r and the release runs signoff-9 and handoff-3 at the
 default 4. Route-15 ran at 8, and the ECO's runs and the release 1.2 runs signoff-11, eco1-s3, handoff-4 and
 eco1-r1 at 4, as did the release 1.3 runs rel-13 and handoff-5, and the release 2.0 run rel-20 (4 threads for
-each of its two layouts side by side). The thread counts of the runs before route-11 and of handoff-1 were not
+each of its two layouts side by side), and route-16 to rel-21 (4 threads for each of three layouts side by
+side). The thread counts of the runs before route-11 and of handoff-1 were not
 recorded. Repeat-1 rebuilt signoff-7's layout at 4 threads byte for byte, so that layout does not depend on the
 count; the grade's does (`Speed grade at 888 ps`_). The sign-off command chooses its own parallelism.
 
@@ -597,6 +598,69 @@ standard-cell area with taps):
      - -
      - -
      - -
+   * - route-16a, eco1-m4, eco1-4a, fast-3a, signoff-14a
+     - four-entry refill queue, synthesis at the default effort
+     - base and ECO level to GDS, the metal-only guard ECO on the base, the grade to placement, and the base's
+       sign-off, stopped: route-16a at 54.50% and eco1-4a at 54.66% utilization, eco1-m4 with 446 failing
+       endpoints (TNS -8.5 ns, every one from ``u_queue_state.in_hbm``), fast-3a without a spare flop on pclk
+     - +30.4 (route-16a), +33.7 (eco1-4a), -49.3 (eco1-m4)
+     - -
+     - 3 edges (route-16a), none (eco1-4a)
+     - 0
+     - 12,493 (route-16a), 12,565 (eco1-4a)
+   * - fast-3, cc-21a
+     - the same, with the spare-flop fix
+     - the grade to GDS at 888 ps (54.38%, SLVT 18.3%); a clean clone rebuilt route-16a, eco1-4a and fast-3
+       byte for byte
+     - +23.7 (888 ps)
+     - -
+     - none
+     - 0
+     - 12,434
+   * - route-16, eco1-4
+     - synthesis at high effort at every level
+     - base and ECO level to GDS: 70,843 and 71,304 synthesized cells, 54.02% and 53.94% utilization
+     - +34.0 (base), +29.2 (ECO level)
+     - -
+     - none (base), 4 edges one track over (ECO level)
+     - 0
+     - 12,270 (base), 12,233 (ECO level)
+   * - ci-5
+     - fresh clone of 5ee2958, HOME an empty folder
+     - ``bash .ci/run``: 18 of 18 steps pass in 27 min, the ECO level now through placement, its proof and
+       early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rel-21 (signoff-14), record-4
+     - clean clone of 324458a, then 087a67a
+     - ``make signoff``: the three layouts byte for byte as route-16, eco1-4 and fast-3; the base's sign-off
+       fails the record alone (cell count and wire length), the run is stopped; ``--record --only
+       size,routing`` renews those figures at each level
+     - +48.1 (base)
+     - +4.7 (base, FF)
+     - -
+     - 0
+     - 12,133 (base, sign-off)
+   * - eco1-s7, handoff-8, nb-r21, port-latency-r21
+     - working build of 087a67a, on eco1-4
+     - the ECO level's whole sign-off at the release bars, SIGNOFF PASS, 29 checks; own checks, proof, hand-off
+       (LEF as release 2.0's), netlist runs at 1 and 10 ps, and ``doc/port_latency.rst``
+     - +37.2
+     - +5.2 (FF)
+     - 4 edges one track over
+     - 0
+     - 12,096 (sign-off)
+   * - own-fast-3, eq-fast-3, nb-fast-3, signoff-fast-5, handoff-fast-3
+     - working build, on fast-3
+     - the grade's own checks (the trunk-tap match fails, 5.9 and 6.1 ps), proof, netlist runs, whole sign-off at the release bars (SIGNOFF PASS), hand-off and LEF comparison
+     - +35.9
+     - +5.2 (FF)
+     - none
+     - 0
+     - 12,296 (sign-off)
 
 The record of these runs is `Speed grade at 888 ps`_, and of cc-1, rel-20a and rel-20 `Releases`_.
 
@@ -621,7 +685,7 @@ The record of bench-edges-1 and src-13a/b is `Reset edges in the netlist runs`_,
 
 .. _Spare cells and the first ECO: spares_eco.rst
 
-The record of bench-r29 to q48-r29 is `Refill read rate`_.
+The record of bench-r29 to signoff-fast-5 is `Refill read rate`_.
 
 .. _Refill read rate: refill_rate.rst
 

@@ -42,6 +42,31 @@ with an empty build folder, and its hand-off views are built on that clone.
      - the released level: handoff-7 (checksums equal handoff-5); the grade: handoff-fast-2 (checksums
        equal handoff-fast-1)
 
+Refill mend, commit 324458a (not released)
+-------------------------------------------
+
+Commit 324458a lets the refill arbiter issue a read every cycle (runs/refill_rate.rst), lays every level out
+anew from its own synthesis at high effort, and makes the ECO level its patched sources laid out by the base's
+flow. It is not named a release: the base has no whole passing sign-off after the record was renewed, and the
+grade misses the trunk-tap match of its clock report.
+
+- rel-21: ``make signoff`` on a clean clone of 324458a with an empty build folder, 4 threads a layout, the
+  three layouts side by side. They equal the working build's byte for byte (synthesis, DEF, GDS and netlist of
+  route-16, eco1-4 and fast-3). The base's sign-off (signoff-14) passed 28 checks and failed the record alone,
+  since synthesis at high effort had moved the recorded cell count and wire length; the base's own checks
+  passed. The run was stopped in the ECO level's sign-off, whose recorded wire length had moved by 2.4%.
+- record-4 (commit 087a67a): ``--record --only size,routing`` at each level renewed those two figures.
+- eco1-s7: the ECO level's whole sign-off at the release bars in the working build, SIGNOFF PASS, with its own
+  checks and proof passing; handoff-8 built the released views (LEF as release 2.0's), and the netlist runs
+  passed on the base's and the ECO level's netlists.
+- signoff-fast-5: the grade's whole sign-off at the release bars in the working build, SIGNOFF PASS; its own
+  clock report fails the trunk-tap match (5.9 and 6.1 ps against 5 ps, own-fast-3), and its proof (eq-fast-3),
+  netlist runs (nb-fast-3) and hand-off (handoff-fast-3) pass.
+- ci-5: ``bash .ci/run`` on a fresh clone of 5ee2958 with HOME an empty folder, 18 of 18 steps in 27 minutes.
+
+The lines of the sign-offs are in runs/excerpts/ (signoff-14.txt, eco1-s7.txt and signoff-fast-5.txt), and the own
+checks, netlist runs and hand-off in own-checks-r21.txt.
+
 Release 2.0
 -----------
 
