@@ -79,9 +79,9 @@ in the random row, 12,485 hits against 12,437 here), which was measured on an ea
 
 The 48-queue build (q48-r29) set ``NUM_QUEUES`` to 48 in the top and in the reference model. Built with
 Verilator, each test tried (workload, tail, miss, apb, random) fails on cells that the reference model never
-stored, with either arbiter: the model's per-queue arrays of queues are sized 48, and Verilator 5.046 drops pushes onto such
-arrays unless they are sized to a power of two, which the testbench itself works around and the model does
-not. The build was therefore run in the four-state simulator, with the workload at both grades:
+stored, with either arbiter. The model's per-queue arrays of queues are sized 48, where the testbench sizes
+its own to a power of two for a push fault of Verilator 5.046 that it names; that is the likely cause, not
+proved. The build was therefore run in the four-state simulator, with the workload at both grades:
 
 .. list-table::
    :header-rows: 1
