@@ -81,13 +81,15 @@ export SPARE_FLOPS = 2
 # CLOCK TREE
 # The trunk from the clock mux to the four taps is built and matched by clock_trunk.tcl, the leaf trees
 # by the tree builder below the taps, and clock_leaves.tcl hangs the SRAMs and evens out the regions.
-# Every clock cell is SLVT, to keep insertion under the cap.
+# Every clock cell is SLVT, to keep insertion under the cap, but for the branch buffers that the match after
+# detailed routing (trunk_match.tcl, from post_route.tcl) turns to a slower flavour of the same size.
 export CLOCK_FLAVOUR = SL
 export PRE_CTS_TCL = $(HOOKS_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(HOOKS_DIR)/post_cts.tcl
 export TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
 export TRUNK_SIZES = $(foreach size,4 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export TRUNK_MATCH = 2
+export TRUNK_FLAVOURS = SL L R
 export CTS_BUFFERS = $(foreach size,4 6f 8 12f,BUFx$(size)_ASAP7_75t_SL)
 export CTS_MAX_SKEW = 25
 export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL

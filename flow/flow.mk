@@ -63,7 +63,7 @@ PLACE_INPUTS = $(GRADE_CONFIG) $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/
 CTS_INPUTS = $(GRADE_CONFIG) $(addprefix $(PROJECT_ROOT)/,flow/config.mk flow/plan.tcl flow/clock_trunk.tcl flow/clock_leaves.tcl \
 	flow/post_cts.tcl constraints/func.sdc constraints/shift.sdc)
 ROUTE_INPUTS = $(GRADE_CONFIG) $(PROJECT_ROOT)/flow/config.mk $(PROJECT_ROOT)/flow/fastroute.tcl $(PROJECT_ROOT)/flow/pre_global_route.tcl \
-	$(PROJECT_ROOT)/flow/post_route.tcl
+	$(PROJECT_ROOT)/flow/trunk_match.tcl $(PROJECT_ROOT)/flow/plan.tcl $(PROJECT_ROOT)/flow/post_route.tcl
 FINISH_INPUTS = $(GRADE_CONFIG) $(PROJECT_ROOT)/flow/config.mk
 
 .PHONY: FORCE
@@ -137,6 +137,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	@mkdir -p $(BUILD)/logs
 	rm -f $(BUILD)/orfs/reports/asap7/$(DESIGN)/base/congestion*.rpt
 	$(ORFS) do-route > $(BUILD)/logs/route.log 2>&1 || (tail -30 $(BUILD)/logs/route.log; exit 1)
+	@grep -h "^Trunk match on the routes: [0-9]" $(BUILD)/logs/route.log
 	@grep -h "GRT-0096\|overflow\|DRT-0199\|violations" $(BUILD)/logs/route.log | tail -6
 
 # FINAL VIEWS

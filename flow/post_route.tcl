@@ -26,3 +26,6 @@ if {$violations > 0} {
 if {$violations > 0} {
     error "Route: $violations violations left, see $drc_report"
 }
+
+# TRUNK MATCH
+source [file join [file dirname [info script]] trunk_match.tcl]
