@@ -316,8 +316,8 @@ table.
        table at SS and FF. The LEF abstract is written again and must equal the released one. The whole
        hand-off set is built from the grade's database.
      - ``make handoff-fast``, ``make port-latency-fast`` against the released table, ``make lef-compare``
-       (own script, seen failing on a moved pin by ``make lef-compare-selftest``): run handoff-fast-3, with
-       the LEF equal to the released file and port registers up to 18.9 ps later at SS
+       (own script, seen failing on a moved pin by ``make lef-compare-selftest``): run handoff-fast-4, with
+       the LEF equal to the released file and port registers up to 25.3 ps later at SS (``hbm_rd_data``)
    * - S2
      - 96 cycles at 941 ps are 90.3 ns, which is 102 cycles at 888 ps. A workload run at 96 cycles tests an
        HBM about 5 ns faster than the plan assumes and cannot show a throughput loss.
@@ -326,7 +326,7 @@ table.
        number of queues in turn derived again (39 at 888 ps, 40 specified). The grade's workload run gets
        the bench's latency argument at 102 cycles, and the bench is not edited.
      - ``test=workload`` at 102 HBM cycles in the grade's sign-off (bench figures): 845 beats and 1,000 cells per 1,000 cycles (its 40-queue phase included), hits in 4 cycles
-       (signoff-fast-5)
+       (signoff-fast-6)
    * - S3
      - A register moved into the worst path (``head_rd`` to ``head_res`` in the queue state) makes the drain's
        pick use state one cycle older. Without a new bypass, a queue picked in two consecutive cycles moves
@@ -335,8 +335,8 @@ table.
      - An RTL rewrite for the grade adds, removes and moves no register, and the equivalence checker proves
        the grade's netlist equal to the released function. A target that needs a change of cycle behaviour
        stays listed as a miss.
-     - ``make equivalence-fast`` (the grade's routed netlist against the patched RTL, EQUIVALENT in eq-fast-3),
-       the locked bench in the grade's sign-off (signoff-fast-5). No RTL was rewritten for the grade.
+     - ``make equivalence-fast`` (the grade's routed netlist against the patched RTL, EQUIVALENT in rel-22),
+       the locked bench in the grade's sign-off (signoff-fast-6). No RTL was rewritten for the grade.
    * - S4
      - The released outline holds 54.29% with the spares. Synthesis at the shorter period, upsizing and hold
        buffers add area, and 2% more standard-cell area gives about 54.8%, past the 54.5% bound.
@@ -345,14 +345,14 @@ table.
        non-critical logic is downsized, and utilization is measured after synthesis and after hold repair.
        If the outline and 54% cannot both hold after three well-founded attempts, the outline stays and the
        utilization is listed as a miss.
-     - The target check (utilization) on the grade's routed design: 54.38% (own-fast-3)
+     - The target check (utilization) on the grade's routed design: 54.38% (rel-22)
    * - S5
      - A released drop near 3% would pass 3% with the 6% more current of the shorter period (941 / 888 =
        1.06).
      - none (raised as serious)
      - No fault: the released drop is 0.86% (VDD) and 0.835% (VSS), which scales to about 0.92%, far inside
        the limit, so the released grid is kept. The plan now quotes these figures as estimates.
-     - The grade's sign-off power-grid and IR check: 0.90% and 0.87% (signoff-fast-5)
+     - The grade's sign-off power-grid and IR check: 0.90% and 0.87% (signoff-fast-6)
    * - S6
      - Wording and minor faults:
 

@@ -3,33 +3,33 @@ Wasat-VOQ integration
 
 Wasat-VOQ is the virtual-output-queue tail and head cache slice of the line card's packet buffer. It is one
 flat hard block, ``wasat_voq``, in ASAP7, with eight fakeram7_64x256 SRAMs and 88,446 standard cells after
-routing in run eco1-4 (taps, fill and decap cells excluded, the 756 spare cells included), on a regionally
+routing in run eco1-5 (taps, fill and decap cells excluded, the 756 spare cells included), on a regionally
 gated clock trunk at 941 ps. This note gives the top level what it needs to place, power, clock, time and
 test the block. The ports and their protocols are specified in the Wasat-VOQ interface note, and the
 internals in the plan.
 
 The released layout is the ECO level ``wasat_voq_eco1``, the base RTL with the ``HBM_BASE`` write guard of
 ``eco/hbm_base_guard.patch``. It is laid out from synthesis of the patched sources with the base's flow,
-settings and 941 ps period in run eco1-4 (``build/eco1``), and its sign-off is run eco1-s7. A clean clone
-rebuilt the DEF, GDS and netlist of eco1-4 byte for byte in run rel-21. The figures below come from the final
-routed database of eco1-4 and from eco1-s7's extraction and timing of that layout, and each section names
-its run. In eco1-s7 the worst setup slack over both modes and all three corners is +37.2 ps, and the
-worst hold slack is +5.2 ps.
+settings and 941 ps period in run eco1-5 (``build/eco1``), and its sign-off is run eco1-s8. A build of the
+same flow in an empty folder of its own (run tap-2) gave the DEF, GDS and netlist of eco1-5 byte for byte.
+The figures below come from the final routed database of eco1-5 and from eco1-s8's extraction and timing of
+that layout, and each section names its run. In eco1-s8 the worst setup slack over both modes and all three
+corners is +40.5 ps, and the worst hold slack is +5.2 ps.
 
-The abstract (LEF) that the hand-off run handoff-8 built from eco1-4 is the same file as release 2.0's
+The abstract (LEF) that the hand-off run handoff-9 built from eco1-5 is the same file as release 2.0's
 (sha256 75203d26b820a214), so the outline, the signal and supply pins and the obstructions are those of
 release 2.0.
 
 Outline and pins
 ----------------
 
-The die is 268.43 x 179.01 um with the long side south (run eco1-4). The core is 261.95 x 174.69 um, with
+The die is 268.43 x 179.01 um with the long side south (run eco1-5). The core is 261.95 x 174.69 um, with
 its lower left corner at (3.24, 2.16) um. The eight SRAMs fill the north half of the core in two blocks, the
 tail cache at the north-west and the head cache at the north-east, and the port logic lies in the south strip
 below them.
 
 Every signal pin is a 24 x 84 nm shape at the die edge, on M4 at the west and east edges and on M5 at the
-south and north edges. The pins below are read from the routed DEF of run eco1-4 (pin centres, in um along
+south and north edges. The pins below are read from the routed DEF of run eco1-5 (pin centres, in um along
 the edge), and they follow the order that ``flow/pins.tcl`` gives each group. The pitch is the mean spacing,
 since the pins sit on the routing tracks.
 
@@ -85,7 +85,7 @@ Supplies
 
 The block has two supply pins, ``VDD`` with 12 straps on M7 and ``VSS`` with 13. A strap is 0.544 um wide and
 runs the full core height (y 2.15 to 176.86 um), and the straps repeat every 21.6 um, with ``VSS`` centred at
-x = 5.24 + 21.6 k um (k = 0 to 12) and ``VDD`` at x = 6.264 + 21.6 k um (k = 0 to 11), in run eco1-4. There
+x = 5.24 + 21.6 k um (k = 0 to 12) and ``VDD`` at x = 6.264 + 21.6 k um (k = 0 to 11), in run eco1-5. There
 is no thirteenth ``VDD`` strap, because its place at x = 265.46 um lies past the core's east edge at
 265.19 um. The top level's M8 straps cross them and connect through V7 vias, and its M9 straps feed M8.
 Inside the block the grid has M1 and M2 rails on every row, M5 straps every 5.4 um, M6 every 10.8 um and M7
@@ -95,9 +95,9 @@ Routing layers
 --------------
 
 The block uses M1 to M7. Signals are routed on M2 to M7, and M1 carries only the cell pins and the rails.
-M8 and M9 are left to the top level, which must not route on M7 or below over the block. Run eco1-4 has
+M8 and M9 are left to the top level, which must not route on M7 or below over the block. Run eco1-5 has
 1,083.5 mm of signal wire. The lengths are the sums of the routed segments of the signal nets in its DEF,
-without vias and supply wiring, and they equal the wire lengths per layer of its sign-off, eco1-s7:
+without vias and supply wiring, and they equal the wire lengths per layer of its sign-off, eco1-s8:
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ from its gate. The ``pclk`` tree is padded to the depth of the ``clk_core`` tree
 
 The insertion delay is the late clock arrival at the registers and SRAM clock pins, counted from the clock
 pin with the derates of the functional SDC. These figures are from the clock report on the routed database
-of run eco1-4 with the parasitics extracted by its sign-off, eco1-s7 (``make eco1-clock-report`` with
+of run eco1-5 with the parasitics extracted by its sign-off, eco1-s8 (``make eco1-clock-report`` with
 ``CLOCK_SPEF_SS`` and ``CLOCK_SPEF_FF`` set to the sign-off's ``parasitics/SS.spef`` and ``FF.spef``):
 
 .. list-table::
@@ -162,12 +162,12 @@ of run eco1-4 with the parasitics extracted by its sign-off, eco1-s7 (``make eco
      - FF mean (ps)
      - FF max (ps)
    * - ``clk_core``
-     - 253.7
-     - 262.4
-     - 269.7
-     - 161.2
-     - 170.7
-     - 178.0
+     - 253.6
+     - 264.4
+     - 270.0
+     - 161.1
+     - 171.3
+     - 177.9
    * - ``pclk``
      - 280.5
      - 283.2
@@ -176,29 +176,30 @@ of run eco1-4 with the parasitics extracted by its sign-off, eco1-s7 (``make eco
      - 181.2
      - 183.5
 
-The skew across ``clk_core``, SRAM pins included, is 16.1 ps at SS and 16.8 ps at FF. The latest pins are
-flops of the ``gclk_out`` region at both corners, and the region's mean is 267.4 ps at SS. No SRAM clock pin
-is more than 11.5 ps (SS) or 11.7 ps (FF) ahead of its region's flops, and the latency of each of the four
-taps is within 20 ps of the plan's. The inputs of the four taps are matched within 4.6 ps at SS and 5.4 ps
-at FF, and the FF figure is over the report's 5 ps bound. The same report with the flow's own parasitics gives
-266.9 ps and 174.9 ps of insertion, 2.8 ps and 3.1 ps under the sign-off's extraction, 15.5 ps and 15.6 ps
-of skew, and taps within 3.5 ps and 3.8 ps.
+The skew across ``clk_core``, SRAM pins included, is 16.4 ps at SS and 16.8 ps at FF. The latest pins are
+flops of the ``gclk_mem`` region at SS (270.0 ps, region mean 263.7 ps) and of the ``gclk_out`` region at FF
+(177.9 ps). No SRAM clock pin is more than 11.5 ps (SS) or 11.7 ps (FF) ahead of its region's flops, and the
+latency of each of the four taps is within 20 ps of the plan's. The inputs of the four taps are matched
+within 1.5 ps at SS and 4.1 ps at FF, against the report's 5 ps bound. Two of the trunk's branch buffers, those
+of ``gclk_mem`` and ``clk_free``, are LVT cells for that match (the plan's trunk plan). The same report with
+the flow's own parasitics gives 267.6 ps and 174.9 ps of insertion, 2.4 ps and 3.0 ps under the sign-off's
+extraction, 16.3 ps and 15.6 ps of skew, and taps within 1.4 ps and 2.6 ps.
 
 Interface timing
 ----------------
 
 The SDC's port delays are counted from the clock at a register near the mean arrival of the block's tree,
 not from the clock pin, so the block's insertion delay lies outside the budget. The register is chosen
-afresh in the timing of each corner. In the sign-off's timing of run eco1-4 (eco1-s7) its clock arrives
-243.3 ps (SS) and 158.9 ps (FF) after the ``clk_core`` pin, and 266.3 ps and 170.6 ps after the ``pclk`` pin
-(the mean of early and late). In shift mode the ``scan_clk`` register is at 270.0 ps and 171.7 ps. The top
+afresh in the timing of each corner. In the sign-off's timing of run eco1-5 (eco1-s8) its clock arrives
+245.2 ps (SS) and 159.5 ps (FF) after the ``clk_core`` pin, and 266.3 ps and 170.6 ps after the ``pclk`` pin
+(the mean of early and late). In shift mode the ``scan_clk`` register is at 271.9 ps and 172.2 ps. The top
 level must therefore clock the far end of each port with a latency close to the block's, or take the
 difference from the port latency table below.
 Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 4 fF. Clock uncertainty is 30 ps for
 setup and 10 ps for hold, and derates are 5% (10% on the SRAMs).
 
-The slack columns are the worst over each interface's ports in the sign-off's timing of run eco1-4
-(eco1-s7), setup at SS and hold at FF in functional mode. The sign-off lists the worst path of each
+The slack columns are the worst over each interface's ports in the sign-off's timing of run eco1-5
+(eco1-s8), setup at SS and hold at FF in functional mode. The sign-off lists the worst path of each
 endpoint, so an input's figure is the worst of the paths that it lists from that input.
 
 .. list-table::
@@ -214,45 +215,45 @@ endpoint, so an input's figure is the worst of the paths that it lists from that
      - ``clk_core``
      - 380, 0
      - -
-     - +117.1 (``in_valid``)
-     - +27.5 (``in_data[239]``)
+     - +115.1 (``in_valid``)
+     - +28.1 (``in_data[239]``)
    * - ``in_ready``
      - ``clk_core``
      - -
      - 380, 0
-     - +217.0
-     - +110.0
+     - +215.1
+     - +110.3
    * - Dequeue request (``deq_req_valid``, ``deq_req_queue``)
      - ``clk_core``
      - 420, 0
      - -
-     - +132.9 (``deq_req_valid``)
-     - +37.2 (``deq_req_queue[3]``)
+     - +134.2 (``deq_req_valid``)
+     - +36.7 (``deq_req_queue[3]``)
    * - ``deq_req_ready``
      - ``clk_core``
      - -
      - 420, 0
-     - +298.9
-     - +64.3
+     - +297.1
+     - +64.6
    * - Dequeue cell (``deq_cell_*``)
      - ``clk_core``
      - -
      - 380, 0
-     - +237.3 (``deq_cell_data[212]``)
-     - +56.9 (``deq_cell_data[79]``)
+     - +239.2 (``deq_cell_data[212]``)
+     - +56.3 (``deq_cell_data[79]``)
    * - HBM inputs (``hbm_wr_ready``, ``hbm_rd_req_ready``, ``hbm_rd_valid``, ``hbm_rd_data``,
        ``hbm_rd_tag``, ``hbm_rd_last``)
      - ``clk_core``
      - 470, 0
      - -
-     - +58.7 (``hbm_rd_valid``)
-     - +17.3 (``hbm_rd_data[132]``)
+     - +60.1 (``hbm_rd_valid``)
+     - +16.7 (``hbm_rd_data[132]``)
    * - HBM outputs (the other ``hbm_*``)
      - ``clk_core``
      - -
      - 470, 0
-     - +110.9 (``hbm_wr_data[86]``)
-     - +49.5 (``hbm_rd_req_addr[5]``)
+     - +109.1 (``hbm_wr_data[86]``)
+     - +49.9 (``hbm_rd_req_addr[5]``)
    * - APB inputs
      - ``pclk``
      - 4,000, 0
@@ -269,14 +270,14 @@ endpoint, so an input's figure is the worst of the paths that it lists from that
      - ``clk_core``
      - 376.4, 0 (40% of the period)
      - 376.4, 0
-     - +93.0 (``scan_in[9]``)
-     - +13.7 (``scan_in[4]``)
+     - +91.1 (``scan_in[9]``)
+     - +14.3 (``scan_in[4]``)
    * - ``scan_in``, ``scan_out`` in shift mode
      - ``scan_clk``
      - 4,000, 0
      - 4,000, 0
-     - +5,614.0 (``scan_in[23]``)
-     - +12.7 (``scan_in[4]``)
+     - +5,611.6 (``scan_in[23]``)
+     - +13.2 (``scan_in[4]``)
    * - ``core_rst_n``, ``presetn``
      - none
      - 0, and a 941 ps bound to the first synchronizer stage
@@ -286,11 +287,11 @@ endpoint, so an input's figure is the worst of the paths that it lists from that
 
 The functional setup figure of the scan inputs is the path of ``scan_in[9]`` into the first flop of the APB
 chain, a ``pclk`` flop, which the 941 ps crossing bound times. The worst path from a scan input to a
-``clk_core`` flop has +181.6 ps (``scan_in[23]``).
+``clk_core`` flop has +179.7 ps (``scan_in[23]``).
 
 In shift mode every port has 40% of the 10 ns period each way, and every port has more than 5 ns of setup
-slack at SS, apart from the resets on their 941 ps bound (+383.0 ps). The worst hold of any port in shift at
-FF is the +12.7 ps of ``scan_in[4]`` in the table.
+slack at SS, apart from the resets on their 941 ps bound (+380.7 ps). The worst hold of any port in shift at
+FF is the +13.2 ps of ``scan_in[4]`` in the table.
 
 Port clock latency
 ------------------
@@ -326,9 +327,9 @@ Scan
 ----
 
 The block has 24 scan chains of 492 or 493 flops (11,820 scan flops, the 84 spare flops included, in run
-eco1-4), stitched by location, from ``scan_in[n]`` to ``scan_out[n]``. The eight reset synchronizer flops and
+eco1-5), stitched by location, from ``scan_in[n]`` to ``scan_out[n]``. The eight reset synchronizer flops and
 the ``apb_pready`` and ``apb_pslverr`` flops have an asynchronous set or clear and are on no chain. One chain
-(``scan_in[9]`` in run eco1-4) starts in the 94 flops on the ``pclk`` tree (93 APB flops and a spare) and
+(``scan_in[9]`` in run eco1-5) starts in the 94 flops on the ``pclk`` tree (93 APB flops and a spare) and
 passes through a lockup latch (``scan_lockup_latch``) into 399 ``clk_core`` flops, because nothing bounds
 the skew between the two trees.
 
@@ -375,7 +376,7 @@ The released layout holds 42 clusters of spare cells on a 30 um grid over the st
 derives pitch and mix), 756 cells in all, and none of them is in use. Each cluster is named ``spare_C_R_*``
 after its grid column C (west to east, x = 14.217 + 30 C um from the die's origin) and row R (south to north,
 y = 14.505 + 30 R um), and its cells are legalized around that point. Gates and ties are dont_touch. Counts in
-run eco1-4 as routed, with gates counted in the region of their cluster's first flop:
+run eco1-5 as routed, with gates counted in the region of their cluster's first flop:
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +426,7 @@ To use a spare in a later change:
 Power and IR drop
 -----------------
 
-The sign-off of the released layout (eco1-s7, on the routed design of eco1-4) gives 74.7 mW for the block,
+The sign-off of the released layout (eco1-s8, on the routed design of eco1-5) gives 74.6 mW for the block,
 about 107 mA at 0.7 V, from the final netlist with extracted parasitics on the bench's workload run
 (``test=workload``) at 941 ps at the typical corner, with each SRAM counted at 3 mW on top of its Liberty
 power. The workload offers a beat and a request every cycle over six phases (40 queues in turn with every
@@ -436,7 +437,7 @@ holding a backlog in HBM, so it is a busy case rather than an average one.
 The static drop is computed at that power with ideal supplies at the M7 pin shapes of each rail (12 for
 ``VDD`` and 13 for ``VSS``), and is limited to 3% of the supply per rail. That limit covers the whole path
 from the chip's supply to the cells, so the drop inside the block adds to the top level's own drop to the
-block's pins. The plan gives each level half of it, 1.5% (10.5 mV). The ir check of eco1-s7 gives:
+block's pins. The plan gives each level half of it, 1.5% (10.5 mV). The ir check of eco1-s8 gives:
 
 .. list-table::
    :header-rows: 1
@@ -461,15 +462,16 @@ Speed grade at 888 ps
 packet buffer faster. It is a drop-in for the released block: the same function, the ``HBM_BASE`` guard
 included, and the same outline, pins, supply pins, SRAM placement, power grid and clock trunk. It is a layout
 of its own from synthesis on, so its cells, routes, spare cells and scan chain order are its own. Its figures
-come from run fast-3, signed off at the release bars in signoff-fast-5, and a clean clone rebuilt its layout
-byte for byte (rel-21). Its views are built by ``make handoff-fast`` into ``build/wasat_voq_fast/handoff``
-(run handoff-fast-3), with the same files and names as the released views.
+come from run fast-4, signed off at the release bars in signoff-fast-6, and a build of the same flow in an
+empty folder of its own gave its layout byte for byte (tap-2). Its views are built by ``make handoff-fast``
+into ``build/wasat_voq_fast/handoff`` (run handoff-fast-4), with the same files and names as the released
+views.
 
 What the top level can keep from the released block:
 
 - The abstract. The grade's LEF is compared with the released one by ``make lef-compare`` (outline, every pin
   by name, layer and rectangle, and the obstructions) and is equal. It is the released file byte for byte
-  (sha256 75203d26b820a214, handoff-fast-3).
+  (sha256 75203d26b820a214, handoff-fast-4).
 - The ports, their protocols and the resets of the interface note, and the figures there that follow from the
   period, which it gives for both grades (HBM latency 102 cycles of 888 ps, one-period bounds of 888 ps).
 - The port budgets (380, 420, 380 and 470 ps, APB at 4 ns), the driver and load of every port, and the
@@ -483,25 +485,25 @@ What differs:
    :header-rows: 1
 
    * - Item
-     - Released (eco1-4, eco1-s7)
-     - Grade (fast-3, signoff-fast-5)
+     - Released (eco1-5, eco1-s8)
+     - Grade (fast-4, signoff-fast-6)
    * - ``clk_core`` period
      - 941 ps
      - 888 ps
    * - Worst setup and hold slack over both modes and the three corners
-     - +37.2 ps, +5.2 ps
-     - +35.9 ps, +5.2 ps
+     - +40.5 ps, +5.2 ps
+     - +33.4 ps, +5.2 ps
    * - Reference register of the port budgets, ``clk_core`` at SS and FF
-     - 243.3 ps, 158.9 ps
-     - 253.7 ps, 165.4 ps
+     - 245.2 ps, 159.5 ps
+     - 262.8 ps, 168.2 ps
    * - ``pclk`` reference at SS and FF, ``scan_clk`` in shift at SS and FF
-     - 266.3, 170.6 ps; 270.0, 171.7 ps
-     - 273.1, 173.2 ps; 279.6, 177.8 ps
+     - 266.3, 170.6 ps; 271.9, 172.2 ps
+     - 273.1, 173.2 ps; 288.6, 180.6 ps
    * - Insertion at SS and FF, skew across ``clk_core``, with the flow's own parasitics
-     - 266.9, 174.9 ps; 15.5, 15.6 ps
-     - 277.7, 182.1 ps; 17.6, 16.3 ps
+     - 267.6, 174.9 ps; 16.3, 15.6 ps
+     - 288.5, 185.5 ps; 22.4, 18.5 ps
    * - Power at the workload (typical corner)
-     - 74.7 mW
+     - 74.6 mW
      - 78.5 mW
    * - Static drop, ``VDD`` and ``VSS``
      - 0.97%, 0.85%
@@ -511,9 +513,11 @@ What differs:
      - the grade's own, written in the same way
 
 The port clock latencies of the grade are compared row by row with a released table in
-``doc/port_latency_fast.rst`` (``make port-latency-fast``), which holds signoff-fast-5 against eco1-4. There
-the grade's port registers are clocked up to 18.9 ps later at SS (``hbm_rd_data``) and up to 15.9 ps later at
-FF (``scan_out``), against 10.4 ps and 6.5 ps for the reference register of the budgets. The registers behind
+``doc/port_latency_fast.rst`` (``make port-latency-fast``), which holds signoff-fast-6 against eco1-s8. There
+the grade's port registers are clocked up to 25.3 ps later at SS (``hbm_rd_data``) and up to 18.2 ps later at
+FF (``scan_out``), against 17.6 ps and 8.7 ps for the reference register of the budgets. Three of the grade's
+four trunk branch buffers are RVT and one LVT for the tap match, against two LVT at the released level, so
+the grade's regions are clocked later. The registers behind
 some ports are other ones, since the netlist is the grade's own. The top level that balances its clocks to
 the released latencies keeps the port budgets within those differences.
 

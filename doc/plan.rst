@@ -425,7 +425,10 @@ Trunk plan
 
 The trunk runs from the clock mux at the north pin down the trunk channel to a junction level with the
 ``gclk_in`` and ``gclk_out`` gates, where one buffer for each tap drives its branch, on M6 and M7 at double
-width and spacing. All clock cells are SLVT. The SRAMs of each region hang on a branch of their own from their
+width and spacing. The trunk script sizes the four branch buffers to match the taps on the placement's wire
+estimate, and after detailed routing they are matched again on the extracted routes, at both corners of the
+flow, by flavour alone (SLVT, LVT or RVT of the same size), which leaves every footprint and route as it is.
+All other clock cells are SLVT. The SRAMs of each region hang on a branch of their own from their
 region's gate, delayed to stand a few picoseconds ahead of the region's registers, and the shallower trees,
 the APB tree among them, are padded to the deepest. The gate latencies below are the late clock arrivals at
 each tap's output (``GCLK`` of a gate, ``Y`` of the matched buffer), counted from the ``clk_core`` pin with the
@@ -606,10 +609,11 @@ Clock trunk and gate latencies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trunk, its taps and the clock muxes come from the same trunk script and are built as released, while the
-leaf trees are built anew on the grade's placement. The gate latencies of the trunk plan (Clocking) stay as
+leaf trees are built anew on the grade's placement, and the flavours of the four branch buffers are matched
+on the grade's own routes (Trunk plan). The gate latencies of the trunk plan (Clocking) stay as
 released at SS and FF. They are fixed before the grade's first clock tree run and are never set from the
 grade's results, because the 20 ps rule would then check a result against itself. The released tree leaves
-room for useful skew: 266.9 ps of insertion at SS against 350 ps, and 15.5 ps of skew against 80 ps (eco1-s7).
+room for useful skew: 267.6 ps of insertion at SS against 350 ps, and 16.3 ps of skew against 80 ps (rel-22).
 
 Spare cells at 888 ps
 ~~~~~~~~~~~~~~~~~~~~~
@@ -624,7 +628,7 @@ Area in the released outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the outline fixed, area is the binding budget. The released layout holds 53.94% with the spares
-(eco1-s7), and the utilization target ends at 54.5%.
+(eco1-s8), and the utilization target ends at 54.5%.
 
 .. list-table::
    :header-rows: 1
@@ -650,7 +654,7 @@ That is 2.1% of the 12,233 um2 of standard cells at release (24,683 um2 less the
 and useful-skew buffers all spend it, so a Vt swap, which costs no area, is preferred to upsizing, and slack
 to spare is to be given back for area. Utilization is measured at placement and on the routed design. If the
 grade cannot hold both the outline and 54.5% after three well-founded attempts, the outline stays, since it
-is the drop-in, and the utilization is listed as a miss with its cause. The grade (fast-3) holds 54.38%, 201
+is the drop-in, and the utilization is listed as a miss with its cause. The grade (fast-4) holds 54.38%, 201
 um2 above the released level.
 
 Power and drop
@@ -663,10 +667,10 @@ We estimate the grade's power and drop by scaling the released sign-off's figure
    :header-rows: 1
 
    * - Figure
-     - Release at 941 ps (eco1-s7)
+     - Release at 941 ps (eco1-s8)
      - Grade at 888 ps, estimated
    * - Power at the workload
-     - 74.7 mW
+     - 74.6 mW
      - 79.1 mW
    * - Static drop, ``VDD``
      - 6.81 mV (0.97%)
@@ -677,16 +681,16 @@ We estimate the grade's power and drop by scaling the released sign-off's figure
 
 The whole power is scaled, the 3 mW counted for each SRAM included, and any growth in leakage from more SLVT
 cells is not. The drop stays inside the block's 1.5% share (10.5 mV) and far inside the 3% limit, so the
-released grid serves and is kept. The grade's sign-off (signoff-fast-5) measured 78.5 mW and drops of
+released grid serves and is kept. The grade's sign-off (signoff-fast-6) measured 78.5 mW and drops of
 0.90% (``VDD``) and 0.87% (``VSS``).
 
 Hold at FF
 ~~~~~~~~~~
 
 More SLVT cells and leaf trees skewed for setup make hold at FF tighter than in the release, which has +5.2 ps
-at FF in both modes (eco1-s7). Hold is repaired as in the base, in the same steps and with the same margins,
+at FF in both modes (eco1-s8). Hold is repaired as in the base, in the same steps and with the same margins,
 since the grade's settings include the base's. Hold buffers count against the area budget above. The grade
-ends at +5.2 ps at FF in both modes (signoff-fast-5), with no useful skew in its leaf trees.
+ends at +5.2 ps at FF in both modes (signoff-fast-6), with no useful skew in its leaf trees.
 
 Where the time comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~

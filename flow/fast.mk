@@ -125,5 +125,5 @@ port-latency-fast: $(FAST_JSON)
 	@test -f $(firstword $(FAST_RELEASED_LATENCY)) || $(MAKE) --no-print-directory port-latency-eco1 \
 		LATENCY_TABLE=$(ECO1_BUILD)/reports/port_latency.rst
 	@$(FAST_MAKE) port-latency LATENCY_SIGNOFF=$(PROJECT_ROOT)/build/signoff/$(FAST) \
-		LATENCY_TABLE=$(PROJECT_ROOT)/doc/port_latency_fast.rst LATENCY_RUN="$(LATENCY_RUN) against the released eco1-4" \
+		LATENCY_TABLE=$(PROJECT_ROOT)/doc/port_latency_fast.rst LATENCY_RUN="$(LATENCY_RUN), against the released doc/port_latency.rst" \
 		LATENCY_AGAINST="$(FAST_RELEASED_LATENCY)"

@@ -661,6 +661,26 @@ standard-cell area with taps):
      - none
      - 0
      - 12,296 (sign-off)
+   * - tap-1, tap-2
+     - trial flows in an empty build folder of their own; tap-2's is commit 235447f's
+     - the trunk's branch buffers matched again by threshold flavour, on the global routes at SS (tap-1) and
+       on the extracted routes at both corners (tap-2); tap-2's taps within 3.1, 2.6 and 3.8 ps at FF (own
+       clock report), 4.1 and 4.6 ps with the sign-off's extraction (ECO level, grade)
+     - +34.0 (base), +32.5 (ECO level), +28.6 (grade, tap-2)
+     - +5.5, +5.3, +5.3 (flow)
+     - as route-16, eco1-4, fast-3
+     - 0
+     - -
+   * - rel-22 (route-17, eco1-5, fast-4; signoff-15, eco1-s8, signoff-fast-6), handoff-9, handoff-fast-4
+     - working build of 235447f
+     - ``make signoff``: the three layouts redone from the floorplan on (synthesis unchanged), byte for byte
+       as tap-2's; the three whole sign-offs at the release bars (SIGNOFF PASS), every own check, the proofs,
+       netlist runs, hand-off and LEF comparison; exit 0 in 171 minutes
+     - +48.1 (base), +40.5 (ECO level), +33.4 (grade)
+     - +5.4, +5.2, +5.2 (FF)
+     - as route-16, eco1-4, fast-3
+     - 0
+     - 12,133 (base), 12,096 (ECO level), 12,296 (grade, sign-off)
 
 The record of these runs is `Speed grade at 888 ps`_, and of cc-1, rel-20a and rel-20 `Releases`_.
 
@@ -685,7 +705,7 @@ The record of bench-edges-1 and src-13a/b is `Reset edges in the netlist runs`_,
 
 .. _Spare cells and the first ECO: spares_eco.rst
 
-The record of bench-r29 to signoff-fast-5 is `Refill read rate`_.
+The record of bench-r29 to rel-22 is `Refill read rate`_.
 
 .. _Refill read rate: refill_rate.rst
 

@@ -225,3 +225,89 @@ round a busy stretch of its M6 row, and arrives about 1.5 ps later than theirs. 
 (17.6 ps at SS, 16.3 ps at FF) and the gate latencies stay within the specification's bounds. Matching the taps
 again after routing would need a resize of a fixed trunk buffer and a new route of its nets; it is not done,
 and the item is listed as a miss.
+
+Trunk match after routing
+-------------------------
+
+Two trials ran in a build folder of their own, from the same synthesis, placement, tree and routes as
+route-16, eco1-4 and fast-3 (the flow is deterministic at 4 threads, and each trial's layouts up to its new
+step were those runs'). Both turn branch buffers of the trunk to a slower threshold flavour of the same size,
+which keeps footprint, pins and routes; a change of size would move a fixed cell under its routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Match
+     - Taps in the own clock report, SS / FF (ps)
+   * - tap-1
+     - after global routing, on the global routes' parasitics at the slow corner alone
+     - base 2.2 / 3.4, ECO level 2.0 / 3.0, grade 2.6 / 5.3 (over)
+   * - tap-2
+     - after detailed routing, on parasitics extracted from the routes, worst spread over both corners of
+       the flow
+     - base 1.6 / 3.1, ECO level 1.4 / 2.6, grade 2.5 / 3.8
+
+tap-1 matched the grade at SS, where an LVT buffer is about 3.7 ps slower than its SLVT twin, but at FF the
+step is about 1.2 ps and wire is the larger part of a branch's delay, so the ``gclk_out`` branch's detour came
+back there. tap-2 times every mix of SL, L and R over the four branch buffers (81 mixes) in both corners and
+keeps the one with the smallest worst spread: two buffers to L at the base and the ECO level (``mem`` and
+``free``), all four at the grade (``in``, ``mem`` and ``free`` to R, ``out`` to L). The fill step then gives the
+fill and decap cells beside them their flavour (2 at the base, 16 at the ECO level, 17 at the grade). Steps
+of about 1.2 ps at FF against 3.7 ps at SS leave the best mix over TRUNK_MATCH (2 ps) at every level: 3.1,
+2.6 and 3.8 ps at its worst corner.
+
+With the sign-off's extraction (``signoff run ... --only parasitics``, then ``make eco1-clock-report`` and
+``make fast-clock-report`` on its SPEF files), tap-2's ECO level reads 1.5 ps at SS and 4.1 ps at FF and the
+grade 2.0 and 4.6 ps, within the 5 ps. The flow's final setup slack is +34.0 ps (base), +32.5 ps (ECO level)
+and +28.6 ps (grade, 888 ps), against +34.0, +29.2 and +23.7 ps before, and its hold slack +5.5, +5.3 and
++5.3 ps, as before. The skew across ``clk_core`` rises with the later ``mem`` and ``free`` taps, to 23.2 ps at
+SS at the base and 22.4 ps at the grade (80 ps bound).
+
+The match became flow/trunk_match.tcl, the last step of the route stage (commit 235447f). The layouts of
+that commit are route-17, eco1-5 and fast-4. A build of the commit before it (df33e05) in the trials' folder
+gave route-16, eco1-4 and fast-3 again byte for byte (DEF), and against them route-17, eco1-5 and fast-4
+differ in the masters of the turned buffers and of the fill and decap cells beside them alone: the same
+places, the same nets and the same wires.
+
+``make signoff`` in the working build of 235447f (run rel-22, 171 minutes, exit 0) redid every stage after
+synthesis, whose inputs had not changed, and its three layouts equal tap-2's byte for byte. Every sign-off ran
+at the release bars with 29 checks passed, and the record check passed on record-4's figures at each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off
+     - Setup, hold (worst over modes and corners)
+     - Power, drop VDD / VSS
+     - Own clock report: insertion, skew, taps at SS / FF
+   * - base, route-17
+     - signoff-15
+     - +48.1 ps, +5.4 ps
+     - 74.1 mW, 0.88% / 0.85%
+     - 279.5 / 181.4 ps, 23.2 / 23.4 ps, 1.6 / 3.1 ps
+   * - ECO level, eco1-5
+     - eco1-s8
+     - +40.5 ps, +5.2 ps
+     - 74.6 mW, 0.97% / 0.85%
+     - 267.6 / 174.9 ps, 16.3 / 15.6 ps, 1.4 / 2.6 ps
+   * - grade, fast-4
+     - signoff-fast-6
+     - +33.4 ps, +5.2 ps
+     - 78.5 mW, 0.90% / 0.87%
+     - 288.5 / 185.5 ps, 22.4 / 18.5 ps, 2.5 / 3.8 ps
+
+Against their sign-offs on route-16, eco1-4 and fast-3 (signoff-14, eco1-s7, signoff-fast-5) the setup slack
+moved by 0.0, +3.3 and -2.5 ps, and the worst hold by +0.7 ps at the base (+4.7 to +5.4 ps) and not at all at
+the other two. Every own check passed at every level (targets, clock report at SS and FF, scan shift,
+four-state), the ECO level's and the grade's routed netlists were proved equal to the patched RTL, the
+netlist runs passed at 1 and 10 ps, handoff-9 built the released views with the LEF abstract of release
+2.0 byte for byte, and handoff-fast-4 and ``make lef-compare`` passed for the grade. With the sign-off's
+extraction the taps read 1.5 and 4.1 ps (ECO level) and 2.0 and 4.6 ps (grade) at SS and FF.
+
+``make port-latency-eco1`` and ``make port-latency-fast`` then wrote ``doc/port_latency.rst`` (eco1-s8) and
+``doc/port_latency_fast.rst`` (signoff-fast-6 against eco1-s8). The released rows moved by at most 3.8 ps.
+The grade's port registers are now clocked up to 25.3 ps later at SS (``hbm_rd_data``) and 18.2 ps at FF
+(``scan_out``) than the released ones, against 18.9 and 15.9 ps for fast-3, since its trunk match turned
+three branch buffers to RVT.

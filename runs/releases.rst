@@ -42,6 +42,24 @@ with an empty build folder, and its hand-off views are built on that clone.
      - the released level: handoff-7 (checksums equal handoff-5); the grade: handoff-fast-2 (checksums
        equal handoff-fast-1)
 
+Trunk match after routing, commit 235447f (not released)
+---------------------------------------------------------
+
+Commit 235447f adds a last step to the route stage that matches the four clock-trunk taps again on the
+extracted routes, by threshold flavour of the branch buffers (runs/refill_rate.rst, Trunk match after
+routing). It is not named a release, since its ``make signoff`` ran in the working build and not on a clean
+clone.
+
+- rel-22: ``make signoff`` in the working build of 235447f. Synthesis was unchanged and every later stage was
+  redone; the three layouts (route-17, eco1-5, fast-4) equal those of tap-2, a build of the same flow in an
+  empty folder of its own, byte for byte (DEF, GDS and netlist). signoff-15 (base), eco1-s8 (ECO level) and
+  signoff-fast-6 (grade) pass at the release bars with 29 checks each, and every own check, the two proofs,
+  the netlist runs at 1 and 10 ps, handoff-9 (LEF as release 2.0's) and handoff-fast-4 with ``make
+  lef-compare`` pass. ``make signoff`` exits 0, after 171 minutes.
+
+The lines of the sign-offs are in runs/excerpts/ (signoff-15.txt, eco1-s8.txt and signoff-fast-6.txt), and the
+own checks, netlist runs and hand-off in own-checks-r22.txt.
+
 Refill mend, commit 324458a (not released)
 -------------------------------------------
 

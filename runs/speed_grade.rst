@@ -320,7 +320,9 @@ After release 2.0
 
 The four-entry refill request queue needs a new layout of the grade. Run fast-3 laid it out with the grade's
 settings unchanged, after the spare-flop fix for its pclk region, and its sign-off is signoff-fast-5. Both are
-recorded in the refill record (runs/refill_rate.rst); fast-2 and the runs above are release 2.0's.
+recorded in the refill record (runs/refill_rate.rst); fast-2 and the runs above are release 2.0's. Run
+fast-4 is fast-3 with the trunk's branch buffers matched again after routing (commit 235447f), signed off in
+signoff-fast-6, recorded there too.
 
 Not used
 --------
