@@ -681,6 +681,14 @@ standard-cell area with taps):
      - as route-16, eco1-4, fast-3
      - 0
      - 12,133 (base), 12,096 (ECO level), 12,296 (grade, sign-off)
+   * - ci-6
+     - fresh clone of d63a2bf, HOME an empty folder
+     - ``bash .ci/run``: 18 of 18 steps pass in 15 min
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The record of these runs is `Speed grade at 888 ps`_, and of cc-1, rel-20a and rel-20 `Releases`_.
 

@@ -57,6 +57,8 @@ clone.
   the netlist runs at 1 and 10 ps, handoff-9 (LEF as release 2.0's) and handoff-fast-4 with ``make
   lef-compare`` pass. ``make signoff`` exits 0, after 171 minutes.
 
+- ci-6: ``bash .ci/run`` on a fresh clone of d63a2bf with HOME an empty folder, 18 of 18 steps in 15 minutes.
+
 The lines of the sign-offs are in runs/excerpts/ (signoff-15.txt, eco1-s8.txt and signoff-fast-6.txt), and the
 own checks, netlist runs and hand-off in own-checks-r22.txt.
 
